@@ -1,0 +1,32 @@
+# Beam searcher: tests, flow and sign-off
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+
+CONFIG := signoff/beam_searcher.toml
+SIGNOFF_JOBS ?= 8
+
+.PHONY: test ci model cases-check bench correlator-bench signoff-ci early check-floorplan signoff
+
+# Everything CI runs, in order
+ci: model cases-check correlator-bench signoff-ci ci-flow early check-floorplan
+	@echo "ci: all stages passed"
+
+test: ci
+
+model:
+	python3 model/test_model.py
+
+# The committed cases must equal what the generator writes now
+cases-check:
+	rm -rf build/cases && mkdir -p build/cases
+	python3 model/gen_cases.py --out build/cases
+	diff -r tests/cases build/cases
+
+signoff-ci:
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci
+
+early:
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_ODB) --out build/signoff/early
+
+include tb/bench.mk
+include flow/flow.mk

@@ -1,0 +1,373 @@
+Beam searcher interface
+=======================
+
+The beam searcher receives the chip-rate samples of eight antennas and two carriers on two lanes, and sends
+each user's adapted weights and channel power profile on a 32-bit AXI4-Stream. Software sets it up through a
+request and acknowledge register port. This document gives what is seen at the ports and registers, in
+enough detail to verify the block from. The internal structure is in the plan.
+
+Ports
+-----
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+============== ===== ======================================================================
+Port           Dir   Description
+============== ===== ======================================================================
+core_clk       in    138.24 MHz core clock (108 times the chip rate)
+core_rst_n     in    core reset, active low
+lane0_clk      in    lane 0 clock, 122.88 MHz, forwarded with lane 0 data
+lane0_rst_n    in    lane 0 reset, active low
+lane1_clk      in    lane 1 clock, 122.88 MHz, forwarded with lane 1 data
+lane1_rst_n    in    lane 1 reset, active low
+ctrl_clk       in    50 MHz control clock
+ctrl_rst_n     in    control reset, active low
+============== ===== ======================================================================
+
+The four clocks are asynchronous to each other.
+
+Lanes
+~~~~~
+
+====================== ===== ==================================================================
+Port                   Dir   Description
+====================== ===== ==================================================================
+laneN_sample[15:0]     in    I in [15:8], Q in [7:0], both two's complement
+laneN_stream[2:0]      in    stream index: bit 2 is the carrier, bits 1:0 the antenna in the lane
+laneN_valid            in    the word is valid
+laneN_slot_start       in    first word of an uplink time slot
+====================== ===== ==================================================================
+
+N is 0 or 1. All lane inputs are sampled on the rising edge of their own lane clock.
+
+Result stream
+~~~~~~~~~~~~~
+
+============== ===== ======================================================================
+Port           Dir   Description
+============== ===== ======================================================================
+result_tdata   out   32-bit packet word
+result_tvalid  out   AXI4-Stream valid
+result_tlast   out   last word of a packet
+result_tready  in    AXI4-Stream ready
+============== ===== ======================================================================
+
+The stream is synchronous to core_clk and follows AXI4-Stream: a word moves in a cycle where both
+result_tvalid and result_tready are 1, and result_tdata and result_tlast hold while result_tvalid is 1 and
+result_tready is 0.
+
+Control port
+~~~~~~~~~~~~
+
+================ ===== ====================================================================
+Port             Dir   Description
+================ ===== ====================================================================
+ctrl_req         in    request
+ctrl_write       in    1 for a write, 0 for a read
+ctrl_addr[7:0]   in    register address
+ctrl_wdata[31:0] in    write data
+ctrl_ack         out   acknowledge
+ctrl_rdata[31:0] out   read data, valid while ctrl_ack is 1 after a read
+================ ===== ====================================================================
+
+All control inputs and outputs are synchronous to ctrl_clk.
+
+Test
+~~~~
+
+================ ===== ====================================================================
+Port             Dir   Description
+================ ===== ====================================================================
+scan_en          in    scan shift enable
+scan_mode        in    scan test mode: resets come from their pins, clock gates are open
+scan_in[19:0]    in    scan chain inputs
+scan_out[19:0]   out   scan chain outputs, 0 in the RTL
+================ ===== ====================================================================
+
+scan_en and scan_mode must be 0 in functional operation. The chains are stitched by the back end, and the
+integration notes list which chain belongs to which clock.
+
+Lane protocol
+-------------
+
+Each lane carries eight streams at the chip rate of 1.28 Mchip/s, one word in twelve lane cycles. Stream s
+holds carrier s[2] of antenna s[1:0] of the lane, so lane 0 has antennas 0 to 3 and lane 1 antennas 4 to 7.
+The words of one chip come in stream order 0 to 7, and the chips follow in time order. slot_start is 1 on
+stream 0 of the first chip of every uplink time slot. A slot has 864 chips.
+
+Only valid words count. The spacing of valid words may vary, but there are at least four lane cycles from
+one valid word to the next, and the receiver expects a word at least every 64 core cycles while a lane
+runs.
+
+Alignment
+~~~~~~~~~
+
+Each lane receiver counts the chips since the last slot_start. A lane is unaligned after any reset
+that reaches it. It becomes aligned on a slot_start that comes more than 864 chips after the previous one
+(or, after a reset, after more than 864 chips without one), and that slot is uplink slot 0. While aligned:
+
+=============================================== ==========================================================
+Event                                           Outcome
+=============================================== ==========================================================
+slot_start exactly 864 chips after the last one next uplink slot; if that number reaches the uplink slots
+                                                per subframe (CONFIG.ul_slots), the lane becomes unaligned
+slot_start more than 864 chips after the last   uplink slot 0
+slot_start less than 864 chips after the last   the lane becomes unaligned
+slot_start on a stream other than 0             the lane becomes unaligned
+a word whose stream is not the expected one     the lane becomes unaligned
+no valid word for 64 core cycles                the lane becomes unaligned
+a word lost to a full FIFO                      the lane becomes unaligned and STATUS.laneN_overflow is set
+=============================================== ==========================================================
+
+While unaligned, a slot_start only restarts the chip count, and nothing is written. Every change from
+aligned to unaligned sets STATUS.laneN_lost. The word-gap rule means that a lane whose clock stops, or that
+sends no words, never completes a midamble from a mix of old and new chips.
+
+Midamble window
+~~~~~~~~~~~~~~~
+
+The basic midamble of a slot is chips 368 to 495 of the slot (the 144-chip midamble field begins at chip
+352, and its first 16 chips are the cyclic prefix). Chip 368 + n is midamble chip n. An aligned lane writes
+each word of the window into its sample memory at address carrier x 128 + n. A lane has completed the
+midamble of slot k when it has written all 1024 words of the window while aligned. A lane that becomes
+unaligned during the window has not completed it.
+
+Result packets
+--------------
+
+One packet is sent for each carrier-slot that has been adapted. A packet is 193 words.
+
+========== ================================ =============================================================
+Word       Field                            Contents
+========== ================================ =============================================================
+0          header                           [31:24] 0xB5, [23] overrun, [22:21] 0, [20] carrier,
+                                            [19] 0, [18:16] uplink slot, [15:0] active user map
+1 to 128   weights, user u, antenna a,      [31:24] 0, [23:12] weight I, [11:0] weight Q
+           word 1 + 8 u + a
+129 to 192 profile, user u, pair m,         [15:0] power of tap 2m, [31:16] power of tap 2m + 1
+           word 129 + 4 u + m
+========== ================================ =============================================================
+
+result_tlast is 1 on word 192. The weights and profiles are those of all 16 users, active or not, as they
+stand in memory when the packet is read. The overrun bit says that a lane wrote the sample memory while
+this carrier-slot was reading it (STATUS.sample_overrun), so the packet's results may be wrong.
+
+Registers
+---------
+
+Registers are 32 bits wide. Bits not listed read 0 and ignore writes. A read of an unlisted address returns
+0, and a write to it does nothing.
+
+========= =============== ====== ====================================================== ===========
+Address   Name            Access Fields                                                 Reset
+========= =============== ====== ====================================================== ===========
+0x00      CONTROL         RW     [0] enable, [1] clear (write 1), [2] commit (write 1)  0
+0x01      STATUS          RO/W1C see below                                              0
+0x02      CONFIG          RW     [2:0] ul_slots (1 to 6), [5:4] passes minus 1          0x0000_0033
+0x03      STEP            RW     [3:0] mu of pass 0, [7:4] pass 1, [11:8] pass 2,       0x0000_7654
+                                 [15:12] pass 3
+0x04      AMPLITUDE       RW     [10:0] reference amplitude A                           0x0000_0040
+0x05      PROFILE         RW     [3:0] leak, [12:8] power shift                         0x0000_0803
+0x08-0x0B CODE0-CODE3     RW     midamble code bits 32 i to 32 i + 31                   0
+0x10-0x12 USERMAP0-2      RW     [15:0] active users of slot 2 i, [31:16] of slot       0
+                                 2 i + 1
+0x18      CORR_CYCLES     RO     correlation cycles of the last carrier-slot            0
+0x19      CARRIER_CYCLES  RO     cycles of the last carrier-slot                        0
+0x1A      SLOT_CYCLES     RO     sample-memory cycles of the last slot                  0
+0x1F      ID              RO     [31:16] 0xBEA5, [15:8] correlator shifts, [7:0] 0x01   constant
+========= =============== ====== ====================================================== ===========
+
+CONTROL.enable starts and stops the slot sequencer. A slot in progress is finished after enable is
+cleared. CONTROL.clear and CONTROL.commit read back 1 until the action they start has been taken.
+
+STATUS holds live state in its low byte and sticky flags above it. Writing 1 to a sticky bit clears it.
+
+====== ================= ======================================================================
+Bit    Name              Meaning
+====== ================= ======================================================================
+0      lane0_aligned     lane 0 is aligned (live)
+1      lane1_aligned     lane 1 is aligned (live)
+2      busy              the sequencer is running a slot (live)
+3      streaming         the streamer holds or sends a packet (live)
+4      clearing          the clear command is running (live)
+8      lane0_overflow    lane 0 lost a word to a full FIFO
+9      lane1_overflow    lane 1 lost a word to a full FIFO
+10     lane0_lost        lane 0 went from aligned to unaligned
+11     lane1_lost        lane 1 went from aligned to unaligned
+12     slot_mismatch     the two lanes completed midambles of different slots, and the slot was skipped
+13     sample_overrun    a lane wrote the sample memory while a carrier-slot was reading it
+14     packet_dropped    a carrier's packet was dropped because one was already queued for it
+15     carrier_skipped   a carrier-slot was skipped because its earlier results were still unsent
+16     clear_refused     a clear was written while it could not be accepted
+====== ================= ======================================================================
+
+The three cycle counters are written when a carrier-slot or slot ends, and read 0 until then.
+CORR_CYCLES counts the cycles from the first correlator read of the sample memory to the last, inclusive.
+CARRIER_CYCLES counts the cycles from that first read to the last weight write-back of the carrier-slot,
+inclusive. SLOT_CYCLES counts the cycles from the one after the later lane's last midamble write to the
+last sample-memory read of the slot, inclusive.
+
+Shadow registers and commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+CODE, USERMAP, STEP, AMPLITUDE, PROFILE and CONFIG.passes form the processing set. Software writes them in
+any order and then writes CONTROL.commit. At the start of the next carrier-slot the whole set is copied into
+shadow registers and commit clears. A carrier-slot always runs on its shadow copy, so a set that is
+half written is never used, and writes during a carrier-slot take effect at a later one. After a core reset
+the shadow copy holds the reset values, whose user maps are empty, so nothing is adapted until software
+has committed a set. CONFIG.ul_slots acts at once on both lanes.
+
+Commit and a write to the set in the same control transfer cannot happen, since one transfer writes one
+register. A commit written while one is pending is merged with it.
+
+Clear
+~~~~~
+
+A clear writes the initial weights (I = 256, Q = 0 for every antenna of every user, slot and carrier) and
+zero profiles into every address of the weight and profile memories in 256 core cycles. It is accepted only
+while CONTROL.enable is 0, the sequencer is idle and the streamer holds no packet. Otherwise the write of
+the clear bit sets STATUS.clear_refused and nothing else happens. While a clear runs, the sequencer does not
+start a slot.
+
+Register port handshake
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The port uses a four-phase handshake on ctrl_clk:
+
+1. The master sets ctrl_addr, ctrl_write and ctrl_wdata and raises ctrl_req. It keeps them stable until
+   ctrl_ack rises.
+2. The block performs the access in the core domain and raises ctrl_ack. For a read, ctrl_rdata is valid
+   from the cycle in which ctrl_ack rises until ctrl_ack falls.
+3. The master lowers ctrl_req.
+4. The block lowers ctrl_ack. The master may raise ctrl_req again once it has seen ctrl_ack low.
+
+A transfer takes about 8 ctrl_clk cycles. A write takes effect in the core before ctrl_ack rises, and a
+read returns the register as it stood at one core cycle during the transfer.
+
+Processing
+----------
+
+The code register gives the basic midamble bits b(n), n = 0 to 127, with b(n) in bit n mod 32 of CODE(n/32).
+The complex chip is c(n) = m(n) j^(n mod 4), with m(n) = +1 for b(n) = 0 and -1 for b(n) = 1. User u
+(0 to 15) has the midamble shifted by 8 u chips, and its channel taps are shifts 8 u to 8 u + 7.
+
+A slot runs when CONTROL.enable is 1, no clear runs, and both lanes have completed the midamble of the same
+slot k. If they complete midambles of different slots, both completions are dropped and
+STATUS.slot_mismatch is set. Completions that arrive while the sequencer is disabled are dropped. Carrier
+0 then carrier 1 are processed, each as a carrier-slot (c, k):
+
+1. If the streamer still holds the packet of (c, k), the carrier-slot is skipped and
+   STATUS.carrier_skipped is set. Otherwise the processing set is copied into the shadow registers if
+   a commit is pending.
+2. Correlation with the profile update.
+3. LMS adaptation of every active user.
+4. The packet of (c, k) is queued. If one is already queued for carrier c, the new one is dropped and
+   STATUS.packet_dropped is set.
+
+Number formats
+~~~~~~~~~~~~~~
+
+All values are two's complement. x >> s below is an arithmetic right shift (rounding towards minus
+infinity), and sat_n(v) clamps v to the range of an n-bit signed number.
+
+Correlation
+~~~~~~~~~~~
+
+For each antenna a and shift s, with x_a(n) the midamble sample of the carrier,
+
+    h_a(s) = sum over i = 0 to 127 of x_a((s + i) mod 128) conj(c(i))
+
+Each product is x with I and Q swapped and negated as the chip says, so h_a(s) is exact in 16 bits for I
+and Q.
+
+Profile update
+~~~~~~~~~~~~~~
+
+For every active user u of the slot and each tap l = 0 to 7, with s = 8 u + l and w the user's weights as
+they stand at the start of the carrier-slot,
+
+    y = sum over a of conj(w_a) h_a(s)          (exact, 32 bits)
+    v = sat16(y >> 14)                          (I and Q)
+    q = min(65535, (v_I^2 + v_Q^2) >> PROFILE.power_shift)
+    P = P + ((q - P + r) >> PROFILE.leak)       with r = 2^(leak-1) for leak > 0, else 0
+
+P is the 16-bit unsigned power of the tap in the profile memory. The profiles of users that are not active
+are left as they are.
+
+LMS adaptation
+~~~~~~~~~~~~~~
+
+Each active user u is adapted over the passes p = 0 to CONFIG.passes, each over the chips n = 0 to 127 in
+order, with mu = STEP field p. For one chip:
+
+    y   = sum over a of conj(w_a) x_a(n)        (exact)
+    y'  = y >> 10                               (I and Q)
+    d   = A c((n - 8 u) mod 128)                (A = AMPLITUDE)
+    e   = sat12(d - y')                         (I and Q)
+    g_a = x_a(n) conj(e)                        (exact, for every antenna a)
+    w_a = sat12(w_a + rnd(g_a, mu))             (I and Q)
+
+where rnd(g, mu) rounds g / 2^mu to the nearest integer, halves away from zero:
+rnd(g, mu) = (g + 2^(mu-1)) >> mu for g >= 0 and -((-g + 2^(mu-1)) >> mu) for g < 0 (for mu = 0, g itself).
+The symmetric rounding keeps the weights from drifting, which the plain shift would do by half an LSB
+per update. A weight starts the carrier-slot at its stored value and is stored back after the last pass.
+
+The profile of a carrier-slot uses the weights from before its own adaptation, that is those adapted in
+the same slot of the previous subframe.
+
+Concurrent requests
+-------------------
+
+========================================== ============================================================
+Requests that meet                         Outcome
+========================================== ============================================================
+lane write and processing read in the      the lane write is done, the read is not, and
+sample memory                              STATUS.sample_overrun and the packet's overrun bit are set
+LMS, profile unit and streamer on the      the LMS engine first, then the profile unit, then the streamer.
+weight memory                              The profile unit and the LMS engine never run at once.
+clear and any other access to the weight   the clear runs alone, since it is accepted only while the
+or profile memory                          sequencer and the streamer are idle
+profile unit and streamer on the profile   the profile unit first
+memory
+register write and a carrier-slot start    the write lands in the register at once. The shadow copy takes
+in the same cycle                          the whole set only if a commit was pending before that cycle
+control write and core reset               the transfer waits until the core reset ends, then completes
+clear and enable written in turn           the clear runs first. The sequencer starts after it
+two packets for the streamer               carrier 0's queued packet goes first, then carrier 1's; one
+                                           packet is sent whole before the next begins
+========================================== ============================================================
+
+Resets
+------
+
+Every reset is active low. It acts at once in its own domain and is released synchronously to that
+domain's clock.
+
+================ ================================================================================ ==========
+Reset            What it does alone                                                               Minimum
+================ ================================================================================ ==========
+core_rst_n       Clears the sequencer, LMS engine, profile unit, streamer and registers (to their 58 ns
+                 reset values), and both sides of both lane FIFOs, so both lanes become
+                 unaligned. Memory contents are kept. A control transfer waiting on it completes
+                 after it ends.
+laneN_rst_n      Clears lane N's capture registers and both sides of its FIFO, and makes lane N    40 ns
+                 unaligned. A midamble in progress is not completed. The rest keeps running.
+ctrl_rst_n       Clears the control port in both domains. A transfer in progress is abandoned     40 ns
+                 without an acknowledge. The registers keep their values.
+================ ================================================================================ ==========
+
+The minimum lengths cover two cycles of each clock that must see the reset, plus the synchronizer. The
+core domain takes its copies of the lane and control resets through a synchronizer and applies them
+synchronously, so a register write or a FIFO read is either done whole or not at all. A lane reset alone
+never stops the lane clock it must see, and the lane clock must run during a lane reset.
+
+No port accepts a transfer while the logic behind it is in reset: lane words are dropped during a lane or
+core reset, and a control request waits. After a reset ends, a lane needs a subframe boundary before it
+writes any midamble, and a control request raised in the first cycle after ctrl_rst_n rises is served.
+
+Scan
+----
+
+In scan_mode every asynchronous reset comes straight from its pin, and every clock gate is open. scan_en
+selects the shift path of every scan flop. The chains are rising-edge, each within one clock.

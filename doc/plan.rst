@@ -1,0 +1,243 @@
+Beam searcher plan
+==================
+
+The beam searcher is one third of the uplink smart-antenna processing of a six-carrier, eight-antenna
+TD-SCDMA cell. It serves one carrier pair. From the basic midamble of every antenna it estimates the
+channel of each of 16 users by correlation, adapts each user's eight antenna weights by LMS against the
+user's own shifted midamble, and keeps a leaky power profile of each user's beamformed channel taps.
+Weights and profiles leave on a 32-bit AXI4-Stream towards the uplink hub. The block is hardened flat in
+IHP SG13G2 as the level ``beam_searcher``. What is seen at its ports and registers is specified in the
+interface document (doc/interface.rst).
+
+Data flow
+---------
+
+Two lanes bring the antenna samples from the remote radio, four antennas each. A lane word is 16 bits of
+sample (8-bit I and Q) with a 3-bit stream index, a valid bit and a slot start bit, and one lane cycle in
+twelve carries a word. The lane receivers capture the words at the pins on the forwarded lane clock, pass
+them through an asynchronous FIFO into the core and write the 128-chip basic midamble of each antenna and
+carrier into the sample buffer. Once both lanes hold a complete midamble of the same slot, the slot
+sequencer runs carrier 0 and then carrier 1:
+
+1. The midamble correlator reads the 128 chips once per pass and correlates all eight antennas against
+   the cell's basic midamble over all 128 cyclic shifts, S shifts per pass.
+2. The profile unit takes the correlator's taps as they leave, beamforms each with the user's current
+   weights and updates the tap's power in the profile store.
+3. The LMS engine adapts the weights of every active user over up to four passes through the midamble
+   and writes them back to the weight memory.
+4. The result streamer sends the carrier's weights and profiles as one packet.
+
+A register port on its own 50 MHz clock loads the midamble code, the user maps and the step sizes.
+
+Units
+-----
+
+================== =============== ==========================================================================
+Unit               Clock           Job
+================== =============== ==========================================================================
+lane_receiver (x2) lane, core      capture at the pins, 8-word asynchronous FIFO, chip count and alignment,
+                                   midamble window, sample writes
+sample_buffer      core            two 256x64 SRAMs, one per lane, lane writes and processing reads
+midamble_correlator core, gated    8 antenna rows by S shift columns of complex accumulators
+profile_unit       core            one complex 12x16 multiplier, tap power and leaky update
+lms_engine         core, gated     four antenna-pair slices, each with one complex 12x8 multiplier beside its
+                                   weight SRAM, and a central error unit
+weight_memory      core            four 256x48 SRAMs and their arbiter
+profile_store      core            two 256x64 SRAMs, one per carrier
+slot_sequencer     core            order of phases, clock-gate enables, skip rules and cycle counters
+result_streamer    core            packets of weights and profiles on AXI4-Stream
+control_port       control, core   four-phase request and acknowledge handshake into the register file
+register_file      core            code, user maps, step sizes, leak, commands, status, shadow copies
+================== =============== ==========================================================================
+
+SRAMs, clock gates (``sg13g2_slgcp_1``), synchronizers and reset synchronizers sit behind wrapper modules,
+so a change of cell touches one file.
+
+Correlator
+~~~~~~~~~~
+
+The correlator follows the weight-stationary systolic array of "Hardware design of convolution
+calculation module based on systolic array" (section 1.1): each of its S columns holds one shift, the
+samples move one column per cycle over neighbour registers instead of a broadcast net, and each column
+keeps its own accumulators. The basic midamble turned into complex chips is a sequence of +1, -1, +j and
+-j, so each step is an add or a subtract with I and Q swapped as the chip says. There are no multipliers.
+
+Pass p reads chips (p S + i) mod 128 for i = 0 to 127. A 128-bit code register rotates one place per
+cycle, and column j taps it 2 j places from column 0, so column j of pass p correlates shift p S + j.
+Column j closes its sum j cycles into the next pass and hands it to the unload chain. Where S does not
+divide 128, the columns whose shift would reach 128 are masked in the last pass. At S = 8 a pass gives
+exactly the eight taps of one user window. The unload chain moves one tap towards column 0 whenever the
+profile unit takes one, about every eight cycles, and is empty long before the next pass closes.
+
+LMS engine
+~~~~~~~~~~
+
+Per user and chip the engine computes y = w^H x over eight antennas, the error e against the user's
+shifted midamble chip, and the update w += mu e* x. That is 16 complex products, four cycles on four
+multipliers. We interleave four users so that each user's recursion (weight read, two products, eight-input
+complex sum, error, two more products, update and write-back) has exactly 16 cycles. The weight reads and
+write-backs use different phases of the four-cycle user slot, which leaves the other two phases for the
+profile unit and the streamer. Slice k owns antennas 2k and 2k+1 and weight SRAM k, and one sample read
+serves the four users of a group.
+
+Memories
+~~~~~~~~
+
+============================ ================================ ============================== =====================
+Instance                     Macro                            Word                           Address
+============================ ================================ ============================== =====================
+u_sample0, u_sample1         RM_IHPSG13_1P_256x64_c2_bm_bist  4 antennas x (I, Q)            carrier x 128 + chip
+u_weight0 to u_weight3       RM_IHPSG13_1P_256x48_c2_bm_bist  2 antennas x (12-bit I, Q)     carrier x 96 + slot x
+                                                                                             16 + user
+u_profile0, u_profile1       RM_IHPSG13_1P_256x64_c2_bm_bist  4 taps x 16-bit power          slot x 32 + user x 2
+                                                                                             + half
+============================ ================================ ============================== =====================
+
+Every SRAM is single-port. Its clock-to-output is about 5.3 ns at the slow corner, so the read data go
+straight into a register at the macro's pins and a read costs a full cycle. The SRAM inputs need about
+1 ns of hold at the slow corner against a flop's 0.27 ns clock-to-output, so every driven SRAM input gets
+hold delay in the flow. Each lane writes only its own sample SRAM, with the bit mask selecting the antenna.
+Nothing depends on power-up SRAM contents: the clear command writes initial weights and zero profiles into
+every address in 256 cycles.
+
+The profile unit and the streamer read the weight memory over one 48-bit bus, one SRAM per cycle. A user
+needs four such reads, once per window of 128 cycles, so the narrow bus costs nothing in time. It keeps the
+vertical channel through the macro rows to 128 sample bits and 48 weight bits.
+
+Cycle budget
+------------
+
+A slot is 864 chips, 93,312 core cycles. The sample buffer holds one midamble, so both carriers must
+finish reading it within the 736 chips (79,488 cycles) from the end of one basic midamble to the start of
+the next.
+
+=============================================== ============ ============
+Phase                                           S = 8        S = 4
+=============================================== ============ ============
+Correlation, ceil(128/S) x 128                  2,048        4,096
+LMS, 16 users x 4 passes x 128 chips x 16 / 4   32,768       32,768
+LMS limit of the specification                  34,000       34,000
+Both carriers at the limits                     72,096       76,192
+Budget                                          79,488       79,488
+=============================================== ============ ============
+
+The bench prints ``FIGURE correlation_cycles``, ``FIGURE carrier_slot_cycles`` (correlation start to the
+last weight write-back, 16 users and four passes) and ``FIGURE slot_cycles`` (the cycle after the last
+midamble sample write to the last sample-buffer read of the slot). The block counts them itself in the
+registers CORR_CYCLES, CARRIER_CYCLES and SLOT_CYCLES, which the bench reads.
+
+Clocking
+--------
+
+============ ========== ========================================== ==============
+Clock        Period     Source                                     Reset
+============ ========== ========================================== ==============
+core_clk     7.2338 ns  chip clock generator (108 x chip rate)     core_rst_n
+lane0_clk    8.138 ns   forwarded with lane 0 data (fiber A)       lane0_rst_n
+lane1_clk    8.138 ns   forwarded with lane 1 data (fiber B)       lane1_rst_n
+ctrl_clk     20 ns      control processor                          ctrl_rst_n
+============ ========== ========================================== ==============
+
+The four clocks are asynchronous to each other. Every reset is asserted asynchronously in its own domain
+and released through a reset synchronizer. The core takes its copies of the lane and control resets
+through plain two-flop synchronizers and applies them synchronously, so that a register write or a FIFO
+read is done whole or not at all. Each lane FIFO's write pointer crosses into the core through three
+stages, one more than the lane reset's copy, so the core-side read pointer is cleared before the cleared
+write pointer is seen.
+
+Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one period of the receiving clock,
+with ``set_false_path -hold``. Control inputs and outputs are registered on ctrl_clk at the pins, because
+their 9 ns budget exceeds the core-period bound of the crossing.
+
+In the ``shift`` mode ``scan_en`` and ``scan_mode`` are held at 1 and every clock runs at 40 ns. Setup
+uncertainty is 3% of the period in both modes, and hold uncertainty 50 ps.
+
+Lane capture window
+~~~~~~~~~~~~~~~~~~~
+
+The hub launches lane data on the rising edge of the forwarded clock, with 3.6 ns maximum and 0.7 ns
+minimum delay at our pins. With D the pin-to-flop data delay, L the lane clock insertion delay, a period of
+8.138 ns, 0.2442 ns of setup uncertainty and the 5% derate on both paths, capture needs
+
+    3.6 + 1.05 D <= 8.138 + 0.95 L - setup - 0.2442, that is 1.05 D - 0.95 L <= 4.29 ns - setup
+
+    0.7 + 0.95 D >= 1.05 L + hold + 0.05, that is 0.95 D - 1.05 L >= -0.65 ns + hold
+
+At L = 1.5 ns the hold side asks for D of at least 0.97 ns plus the hold time, and the setup side allows D
+up to about 5.2 ns less the setup time. So every lane bit carries a matched hold delay of about 1 ns, and
+the 21 bits of a lane must agree on D - L within 0.6 ns. The lane clock's capture skew is at most 0.5 ns and
+its insertion delay at most 2.7 ns.
+
+The core clock has at most 2.7 ns of insertion delay and 0.6 ns of skew, with the SRAM clock pins balanced
+against the registers.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 1.6:1, long side south, sized at 52% starting utilization (standard
+cells and macros over the core). The eight macros cover 0.656 mm2 (four of 784.48 x 118.78 um and four of
+596.48 x 118.78 um). The first estimate of the cells is 0.80 mm2, which gives a core of
+(0.656 + 0.80) / 0.52 = 2.80 mm2, that is about 2,120 x 1,325 um. The outline is set at RTL freeze from the
+measured cell area.
+
+==================== ========= ========================================================================
+Band, south to north Height    Contents
+==================== ========= ========================================================================
+Lane strip           80 um     capture flops beside their pins, hold delays, lane clock trunks, lane
+                               FIFOs, stream output registers in the east third
+Row S                119 um    u_sample0, u_sample1, pins north
+Correlator band      500 um    correlator array and profile unit
+Row P                119 um    u_profile0, u_profile1, pins south
+Row W low            119 um    u_weight2, u_weight3, pins north, 30 um above row P
+LMS band             230 um    four LMS slices, each at its SRAM's pins, and the error unit
+Row W high           119 um    u_weight0, u_weight1, pins south, on the north edge
+==================== ========= ========================================================================
+
+The bands add up to 80 + 119 + 500 + 119 + 30 + 119 + 230 + 119 = 1,316 um. Rows S and P start 60 um
+from the west edge with 140 um between their two macros. The weight rows leave the same 140 um gap in
+line, so the 128 sample bits reach the LMS band and the 48-bit weight bus reaches the profile unit through
+one vertical channel. No signal crosses a macro row elsewhere, since the SRAMs block Metal1 to Metal4 and
+Metal5 runs horizontally. The row S and P macros end at 60 + 784.48 + 140 + 784.48 = 1,769 um, which leaves
+a column of about 350 um on the east side for the streamer near the stream pins, and for the sequencer,
+register file and control port under the north pins. Macros get 20 um halos. The SRAMs stay unrotated (R0
+with pins south, or mirrored about the x axis with pins north), since their supply pins run upright on
+Metal4 and are crossed by horizontal Metal5 straps.
+
+Pins
+~~~~
+
+The uplink hub's layout is frozen and fixes the south edge. Both lane clock pins sit at its west end. The
+42 lane data pins follow, interleaved bit by bit (lane 0 bit 0, lane 1 bit 0, lane 0 bit 1, and so on,
+with the bits numbered sample, stream, valid, slot start) over the west two thirds. The stream pins take
+the east third. The control port, core clock, resets and test pins are on the north edge.
+
+Power grid
+~~~~~~~~~~
+
+Standard cells take Metal1 rails. Horizontal Metal5 straps cross the rails' vias and every SRAM's supply
+pins, and vertical TopMetal1 straps, which are the block's supply pins, cross the Metal5 straps.
+TopMetal2 belongs to the chip and stays empty. Signals route on Metal1 to Metal5. The static IR drop is at
+most 3% on each rail.
+
+Clock trees
+~~~~~~~~~~~
+
+Each lane clock runs as a balanced trunk along the lane strip from its west pin to the capture flops. The
+core clock enters from the north. The kit's fanout limit of 8 holds on the trees too.
+
+Test
+----
+
+Every flop is a scan flop (``sg13g2_sdfrbpq``), and the chains are stitched by placement with at most 500
+flops each, each within one clock domain. At about 8,000 core flops that makes 17 core chains of at most
+about 470, and one chain each for the two lanes and the control domain, 20 in all. In ``scan_mode`` every
+asynchronous reset comes straight from its pin and every clock gate is held open by its test enable
+(``scan_en``). The correlator array and the LMS engine each have their own clock gate.
+
+Size
+----
+
+The correlator is the bulk of the design, about 1,700 cells per shift column (640 of them flops: 256
+accumulator bits, 128 bits of sample pipeline and 256 of unload chain). ``CORRELATOR_SHIFTS`` is a package
+constant from 4 to 12, planned at 8, and is set after the first synthesis to come nearest 31,000 cells.
+The LMS engine is about 8,000 cells and the rest about 8,000.

@@ -242,7 +242,7 @@ The port uses a four-phase handshake on ctrl_clk:
 3. The master lowers ctrl_req.
 4. The block lowers ctrl_ack. The master may raise ctrl_req again once it has seen ctrl_ack low.
 
-A transfer takes about 8 ctrl_clk cycles. A write takes effect in the core before ctrl_ack rises, and a
+A transfer takes about 10 ctrl_clk cycles. A write takes effect in the core before ctrl_ack rises, and a
 read returns the register as it stood at one core cycle during the transfer.
 
 Processing

@@ -1,0 +1,6 @@
+// Beam searcher build constants
+package beam_searcher_pkg;
+  localparam int CORRELATOR_SHIFTS = 8;     // 4 to 12, set after the first synthesis
+  localparam int SCAN_CHAINS = 20;
+  localparam int CORRELATOR_PASSES = (128 + CORRELATOR_SHIFTS - 1) / CORRELATOR_SHIFTS;
+endpackage

@@ -1,0 +1,445 @@
+// Profile unit: beamforms each correlator tap of an active user with that user's weights and folds the
+// tap power into the carrier's profile memory. One complex 12x16 multiplier takes the eight antennas of a
+// tap in eight cycles, so a tap is accepted every eight cycles, and the weights of a user are read once
+// when its first tap arrives. Power, rounding and the leaky update follow a fixed 14-cycle schedule after
+// the beamformed sum, with the profile read at offset 7 and the masked write at offset 13.
+module profile_unit (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         start,
+  input  logic         carrier,
+  input  logic [2:0]   slot,
+  input  logic [15:0]  user_map,
+  input  logic [3:0]   leak,
+  input  logic [4:0]   power_shift,
+
+  input  logic         tap_valid,
+  input  logic [6:0]   tap_shift,
+  input  logic [255:0] tap_data,
+  output logic         tap_ready,
+
+  output logic         weight_request,
+  output logic [7:0]   weight_address,
+  output logic [1:0]   weight_bank,
+  input  logic         weight_grant,
+  input  logic [47:0]  weight_data,
+
+  output logic         profile_valid,
+  output logic         profile_write,
+  output logic [7:0]   profile_address,
+  output logic [63:0]  profile_wdata,
+  output logic [63:0]  profile_wmask,
+  input  logic [63:0]  profile_rdata,
+
+  output logic         done
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    LOAD,
+    MAC,
+    DROP
+  } state_t;
+
+  state_t           state;
+  logic [2:0]       antenna;
+  logic [3:0]       loaded_user;
+  logic             weights_loaded;
+  logic [7:0][23:0] weights;
+  logic             granted [2];
+  logic [1:0]       granted_bank [2];
+  logic             seen_last;
+
+  logic [3:0] tap_user;
+  logic       user_active;
+  logic       weights_hit;
+  logic       feed;
+  logic [2:0] feed_antenna;
+
+  assign tap_user = tap_shift[6:3];
+  assign user_active = user_map[tap_user];
+  assign weights_hit = weights_loaded & (loaded_user == tap_user);
+  assign feed = (state == MAC) | ((state == IDLE) & tap_valid & user_active & weights_hit);
+  assign feed_antenna = (state == MAC) ? antenna : 3'd0;
+
+  // Tap sequencing
+  // A tap of an inactive user is accepted and dropped. A tap of a new active user first loads the weights.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      antenna <= '0;
+      tap_ready <= 1'b0;
+      loaded_user <= '0;
+      weights_loaded <= 1'b0;
+      weight_request <= 1'b0;
+      weight_address <= '0;
+      weight_bank <= '0;
+    end else begin
+      tap_ready <= feed & (feed_antenna == 3'd6);
+      if (start) begin
+        weights_loaded <= 1'b0;
+      end
+      case (state)
+        IDLE: begin
+          if (tap_valid && !user_active) begin
+            tap_ready <= 1'b1;
+            state <= DROP;
+          end else if (tap_valid && !weights_hit) begin
+            loaded_user <= tap_user;
+            weights_loaded <= 1'b0;
+            weight_request <= 1'b1;
+            weight_bank <= '0;
+            weight_address <= 8'({slot, tap_user}) + (carrier ? 8'd96 : 8'd0);
+            state <= LOAD;
+          end else if (feed) begin
+            antenna <= 3'd1;
+            state <= MAC;
+          end
+        end
+        LOAD: begin
+          if (weight_request && weight_grant) begin
+            weight_bank <= weight_bank + 2'd1;
+            if (weight_bank == 2'd3) begin
+              weight_request <= 1'b0;
+            end
+          end
+          if (granted[1] && granted_bank[1] == 2'd3) begin
+            weights_loaded <= 1'b1;
+            state <= IDLE;
+          end
+        end
+        MAC: begin
+          antenna <= antenna + 3'd1;
+          if (antenna == 3'd7) begin
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Weight returns, two cycles after each grant
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      granted[0] <= 1'b0;
+      granted[1] <= 1'b0;
+      granted_bank[0] <= '0;
+      granted_bank[1] <= '0;
+      weights <= '0;
+    end else begin
+      granted[0] <= weight_request & weight_grant;
+      granted_bank[0] <= weight_bank;
+      granted[1] <= granted[0];
+      granted_bank[1] <= granted_bank[0];
+      if (granted[1]) begin
+        weights[2*granted_bank[1]] <= weight_data[23:0];
+        weights[2*granted_bank[1]+1] <= weight_data[47:24];
+      end
+    end
+  end
+
+  // Operand stage
+  logic        operand_valid;
+  logic        operand_first;
+  logic        operand_last;
+  logic [6:0]  operand_shift;
+  logic [31:0] operand_tap;
+  logic [23:0] operand_weight;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_valid <= 1'b0;
+      operand_first <= 1'b0;
+      operand_last <= 1'b0;
+      operand_shift <= '0;
+      operand_tap <= '0;
+      operand_weight <= '0;
+    end else begin
+      operand_valid <= feed;
+      operand_first <= feed & (feed_antenna == 3'd0);
+      operand_last <= feed & (feed_antenna == 3'd7);
+      if (feed) begin
+        operand_tap <= tap_data[32*feed_antenna +: 32];
+        operand_weight <= weights[feed_antenna];
+      end
+      if (feed && feed_antenna == 3'd0) begin
+        operand_shift <= tap_shift;
+      end
+    end
+  end
+
+  // Multiplier, first stage: 12x4 partial products
+  // The 16-bit tap factor is cut into nibbles, the top one signed, and the second stage adds them shifted.
+  // Products are ordered wI hI, wQ hQ, wI hQ, wQ hI.
+  logic [11:0] factor_weight [4];
+  logic [15:0] factor_tap [4];
+  logic [3:0][3:0][15:0] partial;
+  logic        partial_valid;
+  logic        partial_first;
+  logic        partial_last;
+  logic [6:0]  partial_shift;
+
+  function automatic logic [15:0] nibble_product(input logic [11:0] weight, input logic [3:0] nibble,
+                                                 input logic top);
+    logic signed [15:0] wide_weight;
+    logic signed [15:0] wide_nibble;
+    wide_weight = {{4{weight[11]}}, weight};
+    wide_nibble = {{12{top & nibble[3]}}, nibble};
+    return wide_weight * wide_nibble;
+  endfunction
+
+  assign factor_weight[0] = operand_weight[23:12];
+  assign factor_weight[1] = operand_weight[11:0];
+  assign factor_weight[2] = operand_weight[23:12];
+  assign factor_weight[3] = operand_weight[11:0];
+  assign factor_tap[0] = operand_tap[31:16];
+  assign factor_tap[1] = operand_tap[15:0];
+  assign factor_tap[2] = operand_tap[15:0];
+  assign factor_tap[3] = operand_tap[31:16];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial <= '0;
+      partial_valid <= 1'b0;
+      partial_first <= 1'b0;
+      partial_last <= 1'b0;
+      partial_shift <= '0;
+    end else begin
+      partial_valid <= operand_valid;
+      partial_first <= operand_first;
+      partial_last <= operand_last;
+      partial_shift <= operand_shift;
+      for (int p = 0; p < 4; p++) begin
+        for (int n = 0; n < 4; n++) begin
+          partial[p][n] <= nibble_product(factor_weight[p], factor_tap[p][4*n +: 4], n == 3);
+        end
+      end
+    end
+  end
+
+  // Multiplier, second stage
+  logic [3:0][27:0] product;
+  logic        product_valid;
+  logic        product_first;
+  logic        product_last;
+  logic [6:0]  product_shift;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product <= '0;
+      product_valid <= 1'b0;
+      product_first <= 1'b0;
+      product_last <= 1'b0;
+      product_shift <= '0;
+    end else begin
+      product_valid <= partial_valid;
+      product_first <= partial_first;
+      product_last <= partial_last;
+      product_shift <= partial_shift;
+      for (int p = 0; p < 4; p++) begin
+        product[p] <= (28'($signed(partial[p][3])) << 12)
+                    + (28'($signed(partial[p][2])) << 8)
+                    + (28'($signed(partial[p][1])) << 4)
+                    + 28'($signed(partial[p][0]));
+      end
+    end
+  end
+
+  // Antenna sum, y = sum of conj(w) h
+  logic [31:0] sum_i;
+  logic [31:0] sum_q;
+  logic [31:0] base_i;
+  logic [31:0] base_q;
+  logic [6:0]  sum_shift;
+  logic [12:0] track;
+
+  assign base_i = product_first ? 32'd0 : sum_i;
+  assign base_q = product_first ? 32'd0 : sum_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_i <= '0;
+      sum_q <= '0;
+      sum_shift <= '0;
+    end else if (product_valid) begin
+      sum_i <= base_i + 32'($signed(product[0])) + 32'($signed(product[1]));
+      sum_q <= base_q + 32'($signed(product[2])) - 32'($signed(product[3]));
+      if (product_last) begin
+        sum_shift <= product_shift;
+      end
+    end
+  end
+
+  // Post schedule
+  // Bit k of track is set while a tap is k cycles past its final sum. Taps are at least eight cycles apart,
+  // so no two taps share a stage, and the profile read (7) and write (13) of different taps never meet.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      track <= '0;
+    end else begin
+      track <= {track[11:0], product_valid & product_last};
+    end
+  end
+
+  // Saturate to 16 bits and take the magnitude
+  logic signed [17:0] scaled_i;
+  logic signed [17:0] scaled_q;
+  logic [15:0]        magnitude_i;
+  logic [15:0]        magnitude_q;
+
+  assign scaled_i = sum_i[31:14];
+  assign scaled_q = sum_q[31:14];
+
+  function automatic logic [15:0] saturated_magnitude(input logic signed [17:0] value);
+    logic signed [15:0] clamped;
+    if (value > 18'sd32767) begin
+      clamped = 16'sh7fff;
+    end else if (value < -18'sd32768) begin
+      clamped = 16'sh8000;
+    end else begin
+      clamped = value[15:0];
+    end
+    // -32768 gives 0x8000, which is the right magnitude read unsigned
+    return clamped[15] ? 16'(-clamped) : clamped;
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      magnitude_i <= '0;
+      magnitude_q <= '0;
+    end else if (track[0]) begin
+      magnitude_i <= saturated_magnitude(scaled_i);
+      magnitude_q <= saturated_magnitude(scaled_q);
+    end
+  end
+
+  // Serial squarer, two bits of each magnitude per cycle from the top
+  logic [17:0] single_i;
+  logic [17:0] single_q;
+  logic [17:0] triple_i;
+  logic [17:0] triple_q;
+  logic [15:0] digits_i;
+  logic [15:0] digits_q;
+  logic [31:0] square_sum;
+
+  function automatic logic [31:0] digit_multiple(input logic [1:0] digit, input logic [17:0] single,
+                                                 input logic [17:0] triple);
+    case (digit)
+      2'd0:    return 32'd0;
+      2'd1:    return 32'(single);
+      2'd2:    return 32'(single) << 1;
+      default: return 32'(triple);
+    endcase
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      single_i <= '0;
+      single_q <= '0;
+      triple_i <= '0;
+      triple_q <= '0;
+      digits_i <= '0;
+      digits_q <= '0;
+      square_sum <= '0;
+    end else begin
+      if (track[1]) begin
+        single_i <= 18'(magnitude_i);
+        single_q <= 18'(magnitude_q);
+        triple_i <= 18'(magnitude_i) + (18'(magnitude_i) << 1);
+        triple_q <= 18'(magnitude_q) + (18'(magnitude_q) << 1);
+        digits_i <= magnitude_i;
+        digits_q <= magnitude_q;
+      end else if (|track[9:2]) begin
+        digits_i <= digits_i << 2;
+        digits_q <= digits_q << 2;
+      end
+      if (|track[9:2]) begin
+        square_sum <= (track[2] ? 32'd0 : square_sum << 2)
+                    + digit_multiple(digits_i[15:14], single_i, triple_i)
+                    + digit_multiple(digits_q[15:14], single_q, triple_q);
+      end
+    end
+  end
+
+  // Power, leaky update and profile access
+  logic [15:0]        power;
+  logic [15:0]        stored;
+  logic signed [17:0] difference;
+  logic [7:0]         word_address;
+  logic [1:0]         lane;
+  logic [31:0]        shifted_sum;
+  logic [17:0]        rounding;
+  logic signed [17:0] step;
+  logic [15:0]        updated;
+
+  assign shifted_sum = square_sum >> power_shift;
+  assign rounding = (leak == 4'd0) ? 18'd0 : 18'd1 << (leak - 4'd1);
+  assign step = difference >>> leak;
+  assign updated = stored + step[15:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      power <= '0;
+      stored <= '0;
+      difference <= '0;
+      word_address <= '0;
+      lane <= '0;
+      profile_valid <= 1'b0;
+      profile_write <= 1'b0;
+      profile_address <= '0;
+      profile_wdata <= '0;
+      profile_wmask <= '0;
+    end else begin
+      if (track[6]) begin
+        word_address <= {slot, sum_shift[6:3], sum_shift[2]};
+        lane <= sum_shift[1:0];
+      end
+      if (track[9]) begin
+        stored <= profile_rdata[16*lane +: 16];
+      end
+      if (track[10]) begin
+        power <= (shifted_sum > 32'd65535) ? 16'hffff : shifted_sum[15:0];
+      end
+      if (track[11]) begin
+        difference <= 18'(power) - 18'(stored) + rounding;
+      end
+
+      profile_valid <= track[6] | track[12];
+      profile_write <= track[12];
+      if (track[6]) begin
+        profile_address <= {slot, sum_shift[6:3], sum_shift[2]};
+      end else if (track[12]) begin
+        profile_address <= word_address;
+        profile_wdata <= 64'(updated) << (16 * lane);
+        profile_wmask <= 64'hffff << (16 * lane);
+      end
+    end
+  end
+
+  // Done once the last tap has been taken and everything behind it written
+  logic pipeline_busy;
+
+  assign pipeline_busy = (state != IDLE) | operand_valid | partial_valid | product_valid | (|track)
+                       | profile_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seen_last <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      done <= 1'b0;
+      if (start) begin
+        seen_last <= 1'b0;
+      end else if (tap_valid && tap_ready && tap_shift == 7'd127) begin
+        seen_last <= 1'b1;
+      end else if (seen_last && !pipeline_busy) begin
+        seen_last <= 1'b0;
+        done <= 1'b1;
+      end
+    end
+  end
+
+endmodule

@@ -1,9 +1,9 @@
-// LMS engine: adapts the weights of every active user of the carrier-slot over the chips of the midamble.
-// The four users of a group are interleaved one every 4 cycles over a 16-cycle chip frame, so each user
-// reads its weights in phase 0 and writes them back in phase 3 fifteen cycles later, just before its next
-// read. One sample read at the start of the frame serves the group. Four slices, one per weight SRAM, hold
-// the multipliers and the update, and a central unit forms the error. The controller runs on the ungated
-// clock and sends its per-phase controls to the slices over registers at the slice end.
+// LMS engine: adapts the weights of every active user of the carrier-slot over the midamble chips. The
+// four users of a group are interleaved one every 4 cycles in a 16-cycle chip frame, so each user reads
+// its weights in phase 0 and writes them back in phase 3 fifteen cycles later, just before its next read.
+// One sample read, a cycle ahead of the group's first weight read, serves all four users. Four slices
+// beside the weight SRAMs hold the multipliers and the update, a central unit forms the error, and the
+// controller on the ungated clock drives both through registers at their end.
 module lms_engine
   import beam_searcher_pkg::*;
 (
@@ -107,7 +107,7 @@ module lms_engine
       if (start) begin
         busy       <= any_active;
         issuing    <= any_active;
-        phase      <= 2'd3;
+        phase      <= 2'd2;
         issue_slot <= 2'd0;
         chip       <= 7'd0;
         pass       <= 2'd0;
@@ -213,40 +213,48 @@ module lms_engine
     end
   end
 
-  // Memory requests, reads in phase 0 and write-backs in phase 3
-  logic read_final;
-
+  // Memory requests, weight reads in phase 0 and write-backs in phase 3
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lms_valid    <= 1'b0;
-      lms_write    <= 1'b0;
-      lms_address  <= 8'd0;
-      last_write   <= 1'b0;
-      read_valid   <= 1'b0;
-      read_address <= 7'd0;
-      read_final   <= 1'b0;
-      reading      <= 1'b0;
+      lms_valid   <= 1'b0;
+      lms_write   <= 1'b0;
+      lms_address <= 8'd0;
+      last_write  <= 1'b0;
     end else begin
       lms_valid  <= 1'b0;
       lms_write  <= 1'b0;
       last_write <= 1'b0;
-      read_valid <= 1'b0;
       if (busy && issue) begin
         lms_valid   <= 1'b1;
         lms_address <= issue_address;
-        if (issue_slot == 2'd0) begin
-          read_valid   <= 1'b1;
-          read_address <= chip;
-          read_final   <= final_frame;
-          reading      <= 1'b1;
-        end
       end else if (busy && (phase == 2'd2) && tag_write[3]) begin
         lms_valid   <= 1'b1;
         lms_write   <= 1'b1;
         lms_address <= tag_address[3];
         last_write  <= tag_last[3];
       end
-      if (read_valid && read_final) begin
+    end
+  end
+
+  // Sample read in phase 3, one cycle ahead of the group's first weight read
+  logic sample_read;
+  logic read_final;
+
+  assign sample_read = busy & issuing & (phase == 2'd2) & (issue_slot == 2'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid   <= 1'b0;
+      read_address <= 7'd0;
+      read_final   <= 1'b0;
+      reading      <= 1'b0;
+    end else begin
+      read_valid <= sample_read;
+      if (sample_read) begin
+        read_address <= chip;
+        read_final   <= final_frame;
+        reading      <= 1'b1;
+      end else if (read_valid && read_final) begin
         reading <= 1'b0;
       end
     end
@@ -258,7 +266,7 @@ module lms_engine
   logic       next_sample_copy;
 
   assign next_phase       = phase + 2'd1;
-  assign next_sample_load = tag_sample[0] & (phase == 2'd1);
+  assign next_sample_load = tag_sample[0] & (phase == 2'd0);
   assign next_sample_copy = tag_sample[1] & (phase == 2'd2);
 
   // Error unit

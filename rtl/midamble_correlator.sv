@@ -110,7 +110,7 @@ module midamble_correlator
   );
 
   // Read tags, delayed to meet the read data
-  logic [1:0] phase_delay [2];
+  logic [1:0] phase_delay;
   logic       first_delay [2];
   logic       close_delay [2];
   logic       last_delay  [2];
@@ -121,17 +121,15 @@ module midamble_correlator
   always_ff @(posedge array_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 2; k++) begin
-        phase_delay[k] <= '0;
         first_delay[k] <= 1'b0;
         close_delay[k] <= 1'b0;
         last_delay[k] <= 1'b0;
       end
     end else begin
-      phase_delay[0] <= chip_index[1:0];
+      phase_delay <= chip_index[1:0];
       first_delay[0] <= first_read;
       close_delay[0] <= (first_read & (pass_count != '0)) | flush;
       last_delay[0] <= flush;
-      phase_delay[1] <= phase_delay[0];
       first_delay[1] <= first_delay[0];
       close_delay[1] <= close_delay[0];
       last_delay[1] <= last_delay[0];
@@ -154,41 +152,75 @@ module midamble_correlator
     end
   end
 
-  // Columns
-  logic [SHIFTS:0][127:0] sample_link;
-  logic [SHIFTS:0][1:0]   phase_link;
-  logic [SHIFTS:0]        first_link;
-  logic [SHIFTS:0]        close_link;
-  logic [SHIFTS:0]        last_link;
-  logic [SHIFTS:0][255:0] unload_link;
-  logic [SHIFTS:0]        unload_valid_link;
+  // Sample and tag pipelines
+  // Column j holds the sample of stage j. Its chip controls are registered alongside, from the phase
+  // entering that stage, so the adders see swap and negations straight from flops. The phase pipeline
+  // therefore runs one stage ahead of the samples.
+  logic [SHIFTS-1:0][127:0] sample_stage;
+  logic [SHIFTS-1:0][1:0]   phase_stage;
+  logic [SHIFTS-1:0]        first_stage;
+  logic [SHIFTS-1:0]        close_stage;
+  logic [SHIFTS-1:0]        last_stage;
+  logic [SHIFTS-1:0]        swap_stage;
+  logic [SHIFTS-1:0]        negate_i_stage;
+  logic [SHIFTS-1:0]        negate_q_stage;
+  logic [SHIFTS:0][255:0]   unload_link;
+  logic [SHIFTS:0]          unload_valid_link;
 
-  assign sample_link[0] = read_data;
-  assign phase_link[0] = phase_delay[1];
-  assign first_link[0] = first_delay[1];
-  assign close_link[0] = close_delay[1];
-  assign last_link[0] = last_delay[1];
+  for (genvar j = 0; j < SHIFTS; j++) begin : g_stage
+    logic [1:0] chip_phase;
+    logic       code_bit;
+
+    // Column j multiplies the sample of read index i by conj(c(i - j))
+    assign chip_phase = phase_stage[j] - 2'(j);
+    assign code_bit = code_ring[(254 - 2 * j) % 128];
+
+    always_ff @(posedge array_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sample_stage[j] <= '0;
+        first_stage[j] <= 1'b0;
+        close_stage[j] <= 1'b0;
+        last_stage[j] <= 1'b0;
+        swap_stage[j] <= 1'b0;
+        negate_i_stage[j] <= 1'b0;
+        negate_q_stage[j] <= 1'b0;
+      end else begin
+        sample_stage[j] <= (j == 0) ? read_data : sample_stage[j-1];
+        first_stage[j] <= (j == 0) ? first_delay[1] : first_stage[j-1];
+        close_stage[j] <= (j == 0) ? close_delay[1] : close_stage[j-1];
+        last_stage[j] <= (j == 0) ? last_delay[1] : last_stage[j-1];
+        swap_stage[j] <= chip_phase[0];
+        negate_i_stage[j] <= code_bit ^ chip_phase[1];
+        negate_q_stage[j] <= code_bit ^ chip_phase[1] ^ chip_phase[0];
+      end
+    end
+  end
+
+  always_ff @(posedge array_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_stage <= '0;
+    end else begin
+      phase_stage <= {phase_stage[SHIFTS-2:0], phase_delay};
+    end
+  end
+
+  // Columns
   assign unload_link[SHIFTS] = '0;
   assign unload_valid_link[SHIFTS] = 1'b0;
 
   for (genvar j = 0; j < SHIFTS; j++) begin : g_column
     correlator_column #(
-      .COLUMN (j),
       .MASKED ((PASSES - 1) * SHIFTS + j >= 128)
     ) u_column (
       .clk              (array_clk),
       .rst_n            (rst_n),
-      .sample_in        (sample_link[j]),
-      .phase_in         (phase_link[j]),
-      .first_in         (first_link[j]),
-      .close_in         (close_link[j]),
-      .last_in          (last_link[j]),
-      .code_bit         (code_ring[(254 - 2 * j) % 128]),
-      .sample_out       (sample_link[j+1]),
-      .phase_out        (phase_link[j+1]),
-      .first_out        (first_link[j+1]),
-      .close_out        (close_link[j+1]),
-      .last_out         (last_link[j+1]),
+      .sample           (sample_stage[j]),
+      .first            (first_stage[j]),
+      .close            (close_stage[j]),
+      .last             (last_stage[j]),
+      .swap             (swap_stage[j]),
+      .negate_i         (negate_i_stage[j]),
+      .negate_q         (negate_q_stage[j]),
       .unload_shift     (accept),
       .unload_in        (unload_link[j+1]),
       .unload_valid_in  (unload_valid_link[j+1]),
@@ -205,7 +237,7 @@ module midamble_correlator
   always_ff @(posedge array_clk or negedge rst_n) begin
     if (!rst_n) begin
       closing <= '0;
-    end else if (close_link[1]) begin
+    end else if (close_stage[0]) begin
       closing <= $bits(closing)'(SHIFTS - 1);
     end else if (closing != '0) begin
       closing <= closing - 1'b1;

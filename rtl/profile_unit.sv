@@ -36,7 +36,6 @@ module profile_unit (
 
   typedef enum logic [1:0] {
     IDLE,
-    LOAD,
     MAC,
     DROP
   } state_t;
@@ -44,7 +43,8 @@ module profile_unit (
   state_t           state;
   logic [2:0]       antenna;
   logic [3:0]       loaded_user;
-  logic             weights_loaded;
+  logic             user_loading;
+  logic [3:0]       bank_loaded;
   logic [7:0][23:0] weights;
   logic             granted [2];
   logic [1:0]       granted_bank [2];
@@ -58,26 +58,35 @@ module profile_unit (
 
   assign tap_user = tap_shift[6:3];
   assign user_active = user_map[tap_user];
-  assign weights_hit = weights_loaded & (loaded_user == tap_user);
-  assign feed = (state == MAC) | ((state == IDLE) & tap_valid & user_active & weights_hit);
+  assign weights_hit = user_loading & (loaded_user == tap_user);
   assign feed_antenna = (state == MAC) ? antenna : 3'd0;
+  assign feed = ((state == MAC) | ((state == IDLE) & tap_valid & user_active & weights_hit))
+              & bank_loaded[feed_antenna[2:1]];
 
   // Tap sequencing
-  // A tap of an inactive user is accepted and dropped. A tap of a new active user first loads the weights.
+  // A tap of an inactive user is accepted and dropped. The first tap of an active user requests its four
+  // weight banks, and the antennas go into the multiplier as soon as their bank is in. Antenna 7 shares
+  // its bank with antenna 6, so the tap is never released before its last antenna has been taken.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       antenna <= '0;
       tap_ready <= 1'b0;
       loaded_user <= '0;
-      weights_loaded <= 1'b0;
+      user_loading <= 1'b0;
       weight_request <= 1'b0;
       weight_address <= '0;
       weight_bank <= '0;
     end else begin
       tap_ready <= feed & (feed_antenna == 3'd6);
       if (start) begin
-        weights_loaded <= 1'b0;
+        user_loading <= 1'b0;
+      end
+      if (weight_request && weight_grant) begin
+        weight_bank <= weight_bank + 2'd1;
+        if (weight_bank == 2'd3) begin
+          weight_request <= 1'b0;
+        end
       end
       case (state)
         IDLE: begin
@@ -86,32 +95,21 @@ module profile_unit (
             state <= DROP;
           end else if (tap_valid && !weights_hit) begin
             loaded_user <= tap_user;
-            weights_loaded <= 1'b0;
+            user_loading <= 1'b1;
             weight_request <= 1'b1;
             weight_bank <= '0;
             weight_address <= 8'({slot, tap_user}) + (carrier ? 8'd96 : 8'd0);
-            state <= LOAD;
           end else if (feed) begin
             antenna <= 3'd1;
             state <= MAC;
           end
         end
-        LOAD: begin
-          if (weight_request && weight_grant) begin
-            weight_bank <= weight_bank + 2'd1;
-            if (weight_bank == 2'd3) begin
-              weight_request <= 1'b0;
-            end
-          end
-          if (granted[1] && granted_bank[1] == 2'd3) begin
-            weights_loaded <= 1'b1;
-            state <= IDLE;
-          end
-        end
         MAC: begin
-          antenna <= antenna + 3'd1;
-          if (antenna == 3'd7) begin
-            state <= IDLE;
+          if (feed) begin
+            antenna <= antenna + 3'd1;
+            if (antenna == 3'd7) begin
+              state <= IDLE;
+            end
           end
         end
         default: begin
@@ -128,12 +126,18 @@ module profile_unit (
       granted[1] <= 1'b0;
       granted_bank[0] <= '0;
       granted_bank[1] <= '0;
+      bank_loaded <= '0;
       weights <= '0;
     end else begin
       granted[0] <= weight_request & weight_grant;
       granted_bank[0] <= weight_bank;
       granted[1] <= granted[0];
       granted_bank[1] <= granted_bank[0];
+      if (state == IDLE && tap_valid && user_active && !weights_hit) begin
+        bank_loaded <= '0;
+      end else if (granted[1]) begin
+        bank_loaded[granted_bank[1]] <= 1'b1;
+      end
       if (granted[1]) begin
         weights[2*granted_bank[1]] <= weight_data[23:0];
         weights[2*granted_bank[1]+1] <= weight_data[47:24];
@@ -372,13 +376,13 @@ module profile_unit (
   logic [1:0]         lane;
   logic [31:0]        shifted_sum;
   logic [17:0]        rounding;
-  logic signed [17:0] step;
+  logic [15:0]        step;
   logic [15:0]        updated;
 
   assign shifted_sum = square_sum >> power_shift;
   assign rounding = (leak == 4'd0) ? 18'd0 : 18'd1 << (leak - 4'd1);
-  assign step = difference >>> leak;
-  assign updated = stored + step[15:0];
+  assign step = 16'(difference >>> leak);
+  assign updated = stored + step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -76,7 +76,10 @@ module correlator_column #(
   assign unload_valid_out = unload_valid;
 
   // A capture must never overwrite a tap that has not left the chain
-  assert property (@(posedge clk)
-    capture |-> !(unload_valid && !unload_shift) && !(unload_shift && unload_valid_in));
+  always_ff @(posedge clk) begin
+    if (rst_n && capture) begin
+      assert (!(unload_valid && !unload_shift) && !(unload_shift && unload_valid_in));
+    end
+  end
 
 endmodule

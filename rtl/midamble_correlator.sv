@@ -120,6 +120,7 @@ module midamble_correlator
 
   always_ff @(posedge array_clk or negedge rst_n) begin
     if (!rst_n) begin
+      phase_delay <= '0;
       for (int k = 0; k < 2; k++) begin
         first_delay[k] <= 1'b0;
         close_delay[k] <= 1'b0;
@@ -231,7 +232,8 @@ module midamble_correlator
 
   // Tap hold while a pass closes
   // Columns close one per cycle, so a shift before the last one has closed would leave a hole in the
-  // chain. The chain head is offered only after all SHIFTS columns have loaded.
+  // chain. The chain head is offered only after all SHIFTS columns have loaded. The consumer must then
+  // take the taps of a pass within 128 - SHIFTS cycles, before the next pass closes.
   logic [$clog2(SHIFTS)-1:0] closing;
 
   always_ff @(posedge array_clk or negedge rst_n) begin

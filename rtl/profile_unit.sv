@@ -7,6 +7,8 @@ module profile_unit (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         start,
+
+  // shadow set and carrier-slot, held from start to done
   input  logic         carrier,
   input  logic [2:0]   slot,
   input  logic [15:0]  user_map,
@@ -321,6 +323,7 @@ module profile_unit (
   end
 
   // Serial squarer, two bits of each magnitude per cycle from the top
+  // It needs no second multiplier and ends within the eight cycles before the next tap's sum is ready.
   logic [17:0] single_i;
   logic [17:0] single_q;
   logic [17:0] triple_i;

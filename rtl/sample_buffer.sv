@@ -31,12 +31,10 @@ module sample_buffer (
   assign sample0_address = lane0_write_valid ? lane0_write_address : read_address;
   assign sample1_address = lane1_write_valid ? lane1_write_address : read_address;
 
-  always_comb begin
-    sample0_wmask = '0;
-    sample1_wmask = '0;
-    sample0_wmask[16*lane0_write_antenna +: 16] = 16'hFFFF;
-    sample1_wmask[16*lane1_write_antenna +: 16] = 16'hFFFF;
-  end
+  // The lane mask is a shift rather than a variable part-select on the left side, because Yosys writes
+  // that part-select out with a negative base, which Verilator evaluates wrongly.
+  assign sample0_wmask = 64'hFFFF << {lane0_write_antenna, 4'd0};
+  assign sample1_wmask = 64'hFFFF << {lane1_write_antenna, 4'd0};
 
   sram_256x64 u_sample0 (
     .clk    (clk),

@@ -16,7 +16,9 @@ BENCH_CASES = $(filter-out correlator,$(notdir $(wildcard tests/cases/*)))
 BENCH_RUNS ?= $(foreach run,$(BENCH_CASES),test=$(run)) test=resets test=reset_min,seed=1 test=reset_min,seed=3 test=core_reset_ctrl
 BENCH_PERIOD_NS := 7.2338
 
-# Uninitialised state, SRAM contents among it, starts random in every run.
+# Flops and SRAM contents start random; BENCH_INIT= runs from zeros instead
+BENCH_INIT ?= +verilator+rand+reset+2 +verilator+seed+7
+
 BENCH_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ps/1ps \
                    -O3 --x-assign unique --x-initial unique +define+FUNCTIONAL -j $(BENCH_JOBS)
 
@@ -37,7 +39,7 @@ bench: bench-build
 	  log=$(BENCH_BUILD)/logs/$$(echo $$run | tr '=,' '_.').log; \
 	  plusargs="+$$(echo $$run | sed 's/,/ +/g')"; \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_BUILD)/top/beam_searcher_tb $$plusargs +verilator+rand+reset+2 +verilator+seed+7 \
+	  $(BENCH_BUILD)/top/beam_searcher_tb $$plusargs $(BENCH_INIT) \
 	    +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 || true; \
 	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
 	  last=$$(grep -v '^- ' $$log | grep -v '^\s*$$' | tail -1); \
@@ -58,7 +60,7 @@ correlator-bench:
 	  dir=$(BENCH_BUILD)/correlator$$shifts; log=$(BENCH_BUILD)/logs/correlator$$shifts.log; \
 	  if $(BENCH_VERILATOR) --top-module correlator_tb -GSHIFTS=$$shifts -Mdir $$dir -o correlator_tb \
 	       $(BENCH_RTL) $(BENCH_MODELS) tb/correlator_tb.sv > $$dir.build.log 2>&1; then \
-	    $$dir/correlator_tb +verilator+rand+reset+2 > $$log 2>&1 || true; \
+	    $$dir/correlator_tb $(BENCH_INIT) > $$log 2>&1 || true; \
 	  else \
 	    tail -20 $$dir.build.log > $$log; \
 	  fi; \

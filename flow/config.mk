@@ -1,0 +1,86 @@
+# ORFS design configuration of beam_searcher in IHP SG13G2
+
+export DESIGN_NAME     = beam_searcher
+export DESIGN_NICKNAME = beam_searcher
+export PLATFORM        = ihp-sg13g2
+
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export NUM_CORES = 6
+
+# Core size: 52% utilization by the cells of the first scan netlist and the SRAMs (2.00 mm2)
+export CORE_WIDTH  = 2481.12
+export CORE_HEIGHT = 1549.80
+export DIE_MARGIN  = 10.08
+
+export DIE_AREA  = 0 0 $(shell echo "$(CORE_WIDTH) $(CORE_HEIGHT) $(DIE_MARGIN)" | awk '{printf "%.2f %.2f", $$1 + 2 * $$3, $$2 + 2 * $$3}')
+export CORE_AREA = $(DIE_MARGIN) $(DIE_MARGIN) $(shell echo "$(CORE_WIDTH) $(CORE_HEIGHT) $(DIE_MARGIN)" | awk '{printf "%.2f %.2f", $$1 + $$3, $$2 + $$3}')
+
+# Sources and constraints
+export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/beam_searcher_pkg.sv \
+  $(filter-out %/beam_searcher_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
+
+# SRAM macros, both corners
+SRAM_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+SRAM_DIR    = $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# The kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a library
+# whose unit is pF, which stops the resizer (RSZ-0169). The flow reads run-time
+# copies with the value taken as 64 fF.
+SRAM_VIEW_DIR = $(abspath $(or $(WORK_HOME),.))/sram_views
+
+SRAM_VIEWS := $(shell mkdir -p $(SRAM_VIEW_DIR) && for lib in $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_*.lib); do \
+  view=$(SRAM_VIEW_DIR)/$$(basename $$lib); [ -s $$view ] || \
+  sed 's/max_capacitance  *: *"6.4e-14"/max_capacitance : 0.064/' $$lib > $$view; done)
+
+export ADDITIONAL_LEFS      = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_VIEW_DIR)/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_VIEW_DIR)/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_MACROS),$(SRAM_VIEW_DIR)/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
+export ADDITIONAL_GDS       = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+
+export CORNERS   = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA           = 1
+export REMOVE_ABC_BUFFERS = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7234
+
+# Flops map to dfrbpq only, so that each one has a scan twin with the same pins
+# (sdfrbpq). The clock gates are instantiated in the RTL and stay although the
+# platform lists sg13g2_slgcp_1 as dont_use.
+export DONT_USE_CELLS = sg13g2_dfrbp_1 sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2
+
+# Floorplan
+export FOOTPRINT_TCL          = $(FLOW_DIR)/pins.tcl
+export LOAD_ADDITIONAL_FILES  = 0
+export MAKE_TRACKS            = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL          = $(FLOW_DIR)/route_layers.tcl
+export MACRO_PLACEMENT_TCL    = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACE_HALO       = 20 20
+export PDN_TCL                = $(FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL     = $(FLOW_DIR)/scan_replace.tcl
+export LAYER_PARASITICS_FILE  = $(FLOW_DIR)/parasitics.tcl
+
+# Placement
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/connect_supplies.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Clock tree and repair
+export CTS_CLUSTER_SIZE  = 8
+export CTS_BUF_DISTANCE  = 100
+export HOLD_SLACK_MARGIN = 0.05
+export SKIP_REPORT_METRICS = 1

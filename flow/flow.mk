@@ -1,0 +1,54 @@
+# Implementation flow of beam_searcher through ORFS, included by the top Makefile
+
+FLOW_HOME      ?= /opt/orfs/flow
+FLOW_WORK_HOME ?= build/flow
+FLOW_SDC       ?= constraints/func.sdc
+FLOW_CORES     ?= 6
+
+FLOW_RESULTS = $(FLOW_WORK_HOME)/results/ihp-sg13g2/beam_searcher/base
+FLOW_REPORTS = $(FLOW_WORK_HOME)/reports/ihp-sg13g2/beam_searcher/base
+
+FLOW_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_WORK_HOME)) \
+  SDC_FILE=$(abspath $(FLOW_SDC)) NUM_CORES=$(FLOW_CORES)
+
+# Checks read a database of the results folder in an ORFS session
+FLOW_CHECK = $(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/$(1)) CHECK_DB=$(2) \
+  RUN_LOG_NAME_STEM=$(basename $(1))_$(basename $(2))
+
+.PHONY: synth floorplan place ci-flow flow-checks flow-timing flow-image
+
+synth:
+	$(FLOW_ORFS) synth
+	tclsh flow/synth_units.tcl $(FLOW_REPORTS)/synth_stat.txt | tee $(FLOW_REPORTS)/synth_units.rpt
+
+floorplan: synth
+	$(FLOW_ORFS) floorplan
+
+place: floorplan
+	$(FLOW_ORFS) place
+	$(MAKE) --no-print-directory flow-checks FLOW_CHECK_DB=3_place.odb
+	$(MAKE) --no-print-directory flow-timing flow-image
+
+# CI: through global placement with the scan chains stitched
+ci-flow: synth
+	$(FLOW_ORFS) $(abspath $(FLOW_RESULTS))/3_3_place_gp.odb
+	$(MAKE) --no-print-directory flow-checks FLOW_CHECK_DB=3_3_place_gp.odb
+
+FLOW_CHECK_DB ?= 3_place.odb
+
+flow-checks:
+	status=0; \
+	$(call FLOW_CHECK,check_design.tcl,$(FLOW_CHECK_DB)) || status=1; \
+	$(call FLOW_CHECK,check_floorplan.tcl,$(FLOW_CHECK_DB)) || status=1; \
+	exit $$status
+
+flow-timing:
+	$(call FLOW_CHECK,report_timing.tcl,3_place.odb) | tee $(FLOW_REPORTS)/3_place_timing.rpt
+
+flow-image:
+	$(call FLOW_CHECK,write_def.tcl,3_place.odb)
+	klayout -zz -r flow/save_image.py -rd def_=$(abspath $(FLOW_RESULTS))/3_place.def \
+	  -rd lefs="$(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_tech.lef sg13g2_stdcell.lef \
+	  RM_IHPSG13_1P_256x64_c2_bm_bist.lef RM_IHPSG13_1P_256x48_c2_bm_bist.lef)" \
+	  -rd out=$(abspath $(FLOW_WORK_HOME))/placement.png

@@ -25,8 +25,10 @@ cases-check:
 signoff-ci:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci
 
+EARLY_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
+
 early:
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_ODB) --out build/signoff/early
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(EARLY_ODB) --out build/signoff/early
 
 include tb/bench.mk
 include flow/flow.mk

@@ -91,7 +91,8 @@
       "+test=resets",
       "+test=reset_min +seed=1",
       "+test=reset_min +seed=3",
-      "+test=core_reset_ctrl"
+      "+test=core_reset_ctrl",
+      "+test=errors"
     ]
   },
   "spec": "doc/interface.rst",

@@ -25,9 +25,11 @@ synth:
 floorplan: synth
 	$(FLOW_ORFS) floorplan
 
+# Placement ends with a setup and hold repair on the legal placement (3_6)
 place: floorplan
 	$(FLOW_ORFS) place
-	$(MAKE) --no-print-directory flow-checks FLOW_CHECK_DB=3_place.odb
+	$(FLOW_ORFS) place_repair_timing
+	$(MAKE) --no-print-directory flow-checks FLOW_CHECK_DB=$(PLACED_DB)
 	$(MAKE) --no-print-directory flow-timing flow-image
 
 # CI: through global placement with the scan chains stitched
@@ -35,7 +37,9 @@ ci-flow: synth
 	$(FLOW_ORFS) $(abspath $(FLOW_RESULTS))/3_3_place_gp.odb
 	$(MAKE) --no-print-directory flow-checks FLOW_CHECK_DB=3_3_place_gp.odb
 
-FLOW_CHECK_DB ?= 3_place.odb
+PLACED_DB = 3_6_place_repair_timing.odb
+PLACED_ODB = $(FLOW_RESULTS)/$(PLACED_DB)
+FLOW_CHECK_DB ?= $(PLACED_DB)
 
 flow-checks:
 	status=0; \
@@ -44,11 +48,11 @@ flow-checks:
 	exit $$status
 
 flow-timing:
-	$(call FLOW_CHECK,report_timing.tcl,3_place.odb) | tee $(FLOW_REPORTS)/3_place_timing.rpt
+	$(call FLOW_CHECK,report_timing.tcl,$(PLACED_DB)) | tee $(FLOW_REPORTS)/3_6_place_timing.rpt
 
 flow-image:
-	$(call FLOW_CHECK,write_def.tcl,3_place.odb)
-	klayout -zz -r flow/save_image.py -rd def_=$(abspath $(FLOW_RESULTS))/3_place.def \
+	$(call FLOW_CHECK,write_def.tcl,$(PLACED_DB))
+	klayout -zz -r flow/save_image.py -rd def_=$(abspath $(FLOW_RESULTS))/$(basename $(PLACED_DB)).def \
 	  -rd lefs="$(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_tech.lef sg13g2_stdcell.lef \
 	  RM_IHPSG13_1P_256x64_c2_bm_bist.lef RM_IHPSG13_1P_256x48_c2_bm_bist.lef)" \
 	  -rd out=$(abspath $(FLOW_WORK_HOME))/placement.png

@@ -42,6 +42,14 @@ module beam_searcher_tb_lane #(
   longint generator_word = 0;
   bit rebase_request = 1'b0;
 
+  // With scheduled set, each slot start takes its length from slot_lengths (period_chips when empty),
+  // and a sample depends only on its chip in the slot and its stream, so every slot repeats its data.
+  bit scheduled = 1'b0;
+  int slot_lengths [$];
+  int chips_to_start = 0;
+  int chip_in_slot = 0;
+  int salt = 0;
+
   // observations
   int slot_starts = 0;
   realtime last_slot_start_time = 0;
@@ -72,11 +80,34 @@ module beam_searcher_tb_lane #(
     position = int'(generator_word % 8);
     entry = '0;
     entry[20] = 1'b1;
-    entry[19] = (position == 0) && (chip % period_chips == period_chips - 1);
     entry[18:16] = position[2:0];
-    entry[15:0] = 16'($urandom);
+    if (scheduled) begin
+      if (position == 0) begin
+        if (chips_to_start == 0) begin
+          entry[19] = 1'b1;
+          chip_in_slot = 0;
+          chips_to_start = (slot_lengths.size() != 0) ? slot_lengths.pop_front() : period_chips;
+        end else begin
+          chip_in_slot++;
+        end
+        chips_to_start--;
+      end
+      entry[15:0] = slot_sample(chip_in_slot, position);
+    end else begin
+      entry[19] = (position == 0) && (chip % period_chips == period_chips - 1);
+      entry[15:0] = 16'($urandom);
+    end
     generator_word++;
     return entry;
+  endfunction
+
+  function automatic logic [15:0] slot_sample(int chip, int position);
+    logic [31:0] mix;
+    mix = (32'(chip) * 32'h9E37_79B1) ^ (32'(position) * 32'h85EB_CA6B) ^ (32'(salt) * 32'hC2B2_AE35);
+    mix = mix ^ (mix >> 15);
+    mix = mix * 32'h2C1B_3C6D;
+    mix = mix ^ (mix >> 12);
+    return mix[23:8];
   endfunction
 
   // Pins change on the falling edge, half a cycle before the receiver samples them.
@@ -183,10 +214,13 @@ module beam_searcher_tb;
   logic lane1_rst_n = 1'b1;
   logic ctrl_rst_n = 1'b1;
 
+  // core_clock_held stops the core clock low at its next edge
+  bit core_clock_held = 1'b0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", core_period_ns));
     #0.4;
-    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+    forever #(core_period_ns / 2.0) core_clk = core_clock_held ? 1'b0 : ~core_clk;
   end
 
   initial begin
@@ -450,6 +484,8 @@ module beam_searcher_tb;
   int expected_packets = 0;
   realtime packet_start [EXPECT_MAX / PACKET_WORDS + 1];
   logic [31:0] packet_header [EXPECT_MAX / PACKET_WORDS + 1];
+  bit keep_packet_words = 1'b0;
+  logic [31:0] packet_log [$];
   realtime word_start = 0;
   logic held = 1'b0;
   logic [31:0] held_data = '0;
@@ -473,6 +509,11 @@ module beam_searcher_tb;
     if (packet_count < slots) begin
       packet_start[packet_count] = word_start;
       packet_header[packet_count] = packet_word[0];
+    end
+    if (keep_packet_words) begin
+      for (int w = 0; w < PACKET_WORDS; w++)
+        packet_log.push_back(packet_word[w]);
+      $display("packet %0d, header %08h, started at %0.3f us", packet_count, packet_word[0], word_start / 1000.0);
     end
     if (!expect_packets) begin
       if (!accept_any_packets)
@@ -1259,6 +1300,318 @@ module beam_searcher_tb;
     finish_run();
   endtask
 
+  // Error handling: slot mismatch, FIFO overflow, sample overrun with a pending slot, core reset in
+  // mid-processing
+
+  localparam logic [31:0] ERRORS_CODE [4] = '{32'h9E37_79B9, 32'h7F4A_7C15, 32'hF39C_C060, 32'h5CED_C834};
+  localparam logic [31:0] INITIAL_WEIGHT = 32'h0010_0000;
+  localparam logic [31:0] MAP_SMALL = 32'h0300_0081;
+  localparam logic [31:0] MAP_DETERMINISM = 32'h0000_000F;
+
+  function automatic logic [31:0] header_word(bit overrun, bit carrier, int slot, logic [15:0] map);
+    return {8'hB5, overrun, 2'b00, carrier, 1'b0, 3'(slot), map};
+  endfunction
+
+  // processing set, committed with the enable bit as given
+  task automatic write_errors_set(logic [31:0] config_value, logic [31:0] slots01, bit enable);
+    write_register(REG_CONFIG, config_value);
+    write_register(REG_STEP, 32'h0000_A9CB);
+    write_register(REG_AMPLITUDE, 32'h0000_05A3);
+    write_register(REG_PROFILE, 32'h0000_0A05);
+    for (int i = 0; i < 4; i++)
+      write_register(REG_CODE0 + 8'(i), ERRORS_CODE[i]);
+    write_register(REG_USERMAP0, slots01);
+    write_register(REG_USERMAP0 + 8'd1, 32'h0);
+    write_register(REG_USERMAP0 + 8'd2, 32'h0);
+    write_register(REG_CONTROL, {29'd0, 1'b1, 1'b0, enable});
+  endtask
+
+  task automatic clear_memories(string what);
+    logic [31:0] value;
+    write_register(REG_CONTROL, 32'h2);
+    for (int i = 0; i < 40; i++) begin
+      read_register(REG_CONTROL, value);
+      if (!value[1])
+        break;
+    end
+    if (value[1])
+      fail($sformatf("%s: CONTROL.clear still reads 1", what));
+    for (int i = 0; i < 40; i++) begin
+      read_register(REG_STATUS, value);
+      if (!value[4])
+        break;
+    end
+    if (value[4] || value[16])
+      fail($sformatf("%s: clear not finished or refused, STATUS %08h", what, value));
+  endtask
+
+  task automatic wait_idle(string what);
+    logic [31:0] status;
+    for (int i = 0; i < 3000; i++) begin
+      read_register(REG_STATUS, status);
+      if (status[3:2] == 2'b00)
+        return;
+    end
+    fail($sformatf("%s: sequencer or streamer still busy, STATUS %08h", what, status));
+  endtask
+
+  task automatic wait_packets(int count, real timeout_us, string what);
+    realtime limit;
+    limit = $realtime + timeout_us * 1000.0;
+    while (packet_count < count && $realtime < limit)
+      #100.0;
+    if (packet_count < count)
+      fail($sformatf("%s: %0d result packets after %0.0f us, expected %0d", what, packet_count, timeout_us, count));
+  endtask
+
+  task automatic check_header(int index, logic [31:0] expected_header, string what);
+    if (index >= packet_count)
+      fail($sformatf("%s: packet %0d missing", what, index));
+    else if (packet_header[index] !== expected_header)
+      fail($sformatf("%s: packet %0d header %08h, expected %08h", what, index, packet_header[index],
+                     expected_header));
+  endtask
+
+  // After a clear only the active users change, so the rest must hold the initial weights and zero profiles.
+  task automatic check_cleared_users(int index, logic [15:0] map, string what);
+    int base;
+    int bad;
+    int adapted;
+    base = index * PACKET_WORDS;
+    bad = 0;
+    adapted = 0;
+    for (int w = 1; w < PACKET_WORDS; w++) begin
+      int user;
+      logic [31:0] initial_value;
+      user = (w <= 128) ? (w - 1) / 8 : (w - 129) / 4;
+      initial_value = (w <= 128) ? INITIAL_WEIGHT : 32'h0;
+      if (map[user]) begin
+        if (w <= 128 && packet_log[base + w] !== INITIAL_WEIGHT)
+          adapted++;
+      end else if (packet_log[base + w] !== initial_value) begin
+        bad++;
+        if (bad <= 4)
+          $display("  packet %0d word %0d (%s): got %08h, expected %08h", index, w, field_name(w),
+                   packet_log[base + w], initial_value);
+      end
+    end
+    if (bad != 0)
+      fail($sformatf("%s: packet %0d has %0d inactive-user words changed since the clear", what, index, bad));
+    if (adapted == 0)
+      fail($sformatf("%s: packet %0d has no adapted weight of an active user", what, index));
+  endtask
+
+  task automatic compare_packets(int index, logic [31:0] reference [], string what);
+    for (int p = 0; p < 2; p++) begin
+      int bad;
+      bad = 0;
+      for (int w = 0; w < PACKET_WORDS; w++)
+        if (packet_log[(index + p) * PACKET_WORDS + w] !== reference[p * PACKET_WORDS + w]) begin
+          bad++;
+          if (bad <= 4)
+            $display("  packet %0d word %0d (%s): got %08h, reference %08h", index + p, w, field_name(w),
+                     packet_log[(index + p) * PACKET_WORDS + w], reference[p * PACKET_WORDS + w]);
+        end
+      if (bad != 0)
+        fail($sformatf("%s: packet %0d differs from the reference in %0d words", what, index + p, bad));
+      else
+        $display("packet %0d equals the reference, header %08h", index + p, packet_header[index + p]);
+    end
+  endtask
+
+  // Slot n is the lanes' n-th slot start since they started, counted on each lane.
+  task automatic wait_slot(int n);
+    wait (u_lane0.slot_starts >= n && u_lane1.slot_starts >= n);
+    core_cycles(ALIGN_MARGIN_CYCLES);
+  endtask
+
+  // returns the end of the later lane's midamble of slot n
+  task automatic wait_midamble(int n, output realtime later);
+    while (u_lane0.midamble_end.size() < n || u_lane1.midamble_end.size() < n)
+      #50.0;
+    later = u_lane0.midamble_end[n - 1];
+    if (u_lane1.midamble_end[n - 1] > later)
+      later = u_lane1.midamble_end[n - 1];
+  endtask
+
+  // Slot schedule, 260 ns chips:
+  //   slot 1 (226 us)  both lanes aligned, slot 0 processed
+  //   slot 2 (452 us)  lane 0 in uplink slot 0, lane 1 in slot 1
+  //   slot 3 (678 us)  slot 0 processed
+  //   slot 4 (904 us)  core clock stopped, 900 chips long
+  //   slot 5 (1138 us) slot 0 under overrun, 864 chips, then slot 1 of 1900 chips
+  //   slot 7 (1858 us) onwards slot 0 every 868 chips, the same midamble every time
+  task automatic run_errors();
+    logic [31:0] reference [];
+    realtime midamble_done;
+    int first;
+    int partial;
+
+    watchdog_ns = 5.0e6;
+    setup_done = 1'b1;
+    accept_any_packets = 1'b1;
+    keep_packet_words = 1'b1;
+    u_lane0.scheduled = 1'b1;
+    u_lane1.scheduled = 1'b1;
+    u_lane0.chips_to_start = u_lane0.period_chips - 1;
+    u_lane1.chips_to_start = u_lane1.period_chips - 1;
+    u_lane1.salt = 1;
+
+    // Lane 1's slot 1 is 864 chips long, so its slot 2 is uplink slot 1. The 872 chips after it bring
+    // it back in step. Lane 1's slot 4 is shorter by the words that its clock stop delays.
+    u_lane0.slot_lengths = '{868, 868, 868, 900, 864, 1900};
+    u_lane1.slot_lengths = '{864, 872, 868, 892, 864, 1900};
+
+    initial_reset();
+    start_lanes(2, DIRECTED_SPACING);
+    check_id();
+    clear_memories("after the initial reset");
+    write_errors_set(32'h0000_0002, MAP_SMALL, 1'b1);
+
+    // slot mismatch
+    $display("slot mismatch");
+    wait_slot(1);
+    check_register(REG_STATUS, 32'h3, 32'hFFFF_FFFF, "lanes aligned at the first subframe boundary");
+    wait_packets(2, 300.0, "slot before the mismatch");
+    check_header(0, header_word(1'b0, 1'b0, 0, MAP_SMALL[15:0]), "slot before the mismatch");
+    check_header(1, header_word(1'b0, 1'b1, 0, MAP_SMALL[15:0]), "slot before the mismatch");
+    wait_idle("after the slot before the mismatch");
+    check_register(REG_STATUS, 32'h3, 32'hFFFF_FFFF, "after the slot before the mismatch");
+    wait_midamble(2, midamble_done);
+    #20000.0;
+    check_register(REG_STATUS, 32'h0000_1003, 32'hFFFF_FFFF, "after midambles of uplink slots 0 and 1");
+    write_register(REG_STATUS, 32'h0000_1000);
+    check_register(REG_STATUS, 32'h3, 32'hFFFF_FFFF, "after clearing slot_mismatch");
+    wait_midamble(3, midamble_done);
+    wait_packets(4, 300.0, "slot after the mismatch");
+    if (packet_count != 4)
+      fail($sformatf("%0d packets by the slot after the mismatch, expected 4", packet_count));
+    else if (packet_start[2] < midamble_done)
+      fail("a packet of the mismatched slot was sent");
+    check_header(2, header_word(1'b0, 1'b0, 0, MAP_SMALL[15:0]), "slot after the mismatch");
+    check_header(3, header_word(1'b0, 1'b1, 0, MAP_SMALL[15:0]), "slot after the mismatch");
+    wait_idle("after the slot after the mismatch");
+    write_register(REG_CONTROL, 32'h0);
+
+    // FIFO overflow: the core clock stops while lane 0 sends, and lane 1 stops its clock around it
+    $display("FIFO overflow");
+    wait_slot(4);
+    #60000.0;
+    u_lane1.stop_until = u_lane1.word_index + 65;
+    #40.0;
+    core_clock_held = 1'b1;
+    #2000.0;
+    core_clock_held = 1'b0;
+    core_cycles(150);
+    check_register(REG_STATUS, 32'h0000_0502, 32'hFFFF_FFFF, "after the core clock stop");
+    write_register(REG_STATUS, 32'h0000_0500);
+    check_register(REG_STATUS, 32'h0000_0002, 32'hFFFF_FFFF, "after clearing the lane 0 flags");
+    wait_half_period();
+    check_register(REG_STATUS, 32'h0000_0002, 32'hFFFF_FFFF, "lane 0 before the next subframe boundary");
+    wait_slot(5);
+    check_register(REG_STATUS, 32'h0000_0003, 32'hFFFF_FFFF, "lane 0 after the next subframe boundary");
+
+    // Sample overrun: carrier 0 of slot 0 still reads when slot 1's midamble is written, and slot 1
+    // waits for the sequencer.
+    $display("sample overrun and pending slot");
+    first = packet_count;
+    write_errors_set(32'h0000_0032, 32'hFFFF_FFFF, 1'b1);
+    wait_midamble(5, midamble_done);
+    core_cycles(2000);
+    check_register(REG_STATUS, 32'h0000_0007, 32'hFFFF_FFF7, "correlation of slot 0");
+    wait_packets(first + 1, 400.0, "carrier 0 of slot 0 under overrun");
+
+    // A smaller set for the pending slot. Carrier 1 of slot 0 has started, so its carrier 0 takes it.
+    #10000.0;
+    write_errors_set(32'h0000_0002, {MAP_DETERMINISM[15:0], 16'hFFFF}, 1'b1);
+    wait_packets(first + 2, 400.0, "carrier 1 of slot 0 under overrun");
+    #10000.0;
+    check_register(REG_STATUS, 32'h0000_2007, 32'hFFFF_FFF7, "processing of the pending slot 1");
+    write_register(REG_CONTROL, 32'h0);
+    wait_packets(first + 4, 300.0, "pending slot 1");
+    check_header(first, header_word(1'b1, 1'b0, 0, 16'hFFFF), "carrier 0 of slot 0, written over by slot 1");
+    check_header(first + 1, header_word(1'b0, 1'b1, 0, 16'hFFFF), "carrier 1 of slot 0, read after slot 1");
+    check_header(first + 2, header_word(1'b0, 1'b0, 1, MAP_DETERMINISM[15:0]), "carrier 0 of the pending slot 1");
+    check_header(first + 3, header_word(1'b0, 1'b1, 1, MAP_DETERMINISM[15:0]), "carrier 1 of the pending slot 1");
+    wait_idle("after the pending slot");
+    if (packet_count != first + 4)
+      fail($sformatf("%0d packets for slot 0 and the pending slot 1, expected 4", packet_count - first));
+    check_register(REG_STATUS, 32'h0000_2003, 32'hFFFF_FFFF, "after the pending slot");
+    write_register(REG_STATUS, 32'h0000_2000);
+    check_register(REG_STATUS, 32'h0000_0003, 32'hFFFF_FFFF, "after clearing sample_overrun");
+
+    // reference packets from a cleared start
+    $display("core reset in the correlator");
+    clear_memories("before the reference slot");
+    write_errors_set(32'h0000_0012, MAP_DETERMINISM, 1'b1);
+    first = packet_count;
+    wait_packets(first + 2, 600.0, "reference slot");
+    write_register(REG_CONTROL, 32'h0);
+    check_header(first, header_word(1'b0, 1'b0, 0, MAP_DETERMINISM[15:0]), "reference slot");
+    check_header(first + 1, header_word(1'b0, 1'b1, 0, MAP_DETERMINISM[15:0]), "reference slot");
+    check_cleared_users(first, MAP_DETERMINISM[15:0], "reference slot");
+    check_cleared_users(first + 1, MAP_DETERMINISM[15:0], "reference slot");
+    reference = new[2 * PACKET_WORDS];
+    for (int w = 0; w < 2 * PACKET_WORDS; w++)
+      reference[w] = packet_log[first * PACKET_WORDS + w];
+
+    // core reset while the next slot's correlator runs
+    wait_idle("after the reference slot");
+    if (packet_count != first + 2)
+      fail($sformatf("%0d packets for the reference slot, expected 2", packet_count - first));
+    clear_memories("before the interrupted slot");
+    write_register(REG_CONTROL, 32'h1);
+    first = packet_count;
+    wait_midamble(u_lane0.midamble_end.size() + 1, midamble_done);
+    #(1000.0 * core_period_ns - ($realtime - midamble_done));
+    check_register(REG_STATUS, 32'h0000_0007, 32'hFFFF_FFFF, "correlator of the interrupted slot");
+    #(2000.0 * core_period_ns - ($realtime - midamble_done));
+    if (packet_count != first || word_count != 0)
+      fail("result words sent before the interrupted slot's correlation ended");
+    reset_pulse(0, CORE_RESET_MIN_NS);
+    xfer_now = 1'b1;
+    check_reset_values("after the core reset in the correlator");
+    clear_memories("after the core reset in the correlator");
+    write_errors_set(32'h0000_0012, MAP_DETERMINISM, 1'b1);
+    wait_packets(first + 2, 900.0, "first slot after the core reset");
+    write_register(REG_CONTROL, 32'h0);
+    if (packet_count != first + 2)
+      fail($sformatf("%0d packets after the core reset in the correlator, expected 2", packet_count - first));
+    compare_packets(first, reference, "first slot after the core reset in the correlator");
+
+    // core reset in the middle of carrier 0's packet, during carrier 1's correlation
+    $display("core reset in a packet");
+    wait_idle("before the packet cut by a reset");
+    clear_memories("before the packet cut by a reset");
+    write_register(REG_CONTROL, 32'h1);
+    first = packet_count;
+    while (word_count < 60 && packet_count == first)
+      @(negedge core_clk);
+    tready_mode = 2;
+    tready_always_during_run = 1'b0;
+    check_register(REG_STATUS, 32'h0000_000F, 32'hFFFF_FFFF, "packet held during carrier 1");
+    partial = word_count;
+    if (packet_count != first || partial < 60)
+      fail($sformatf("carrier 0's packet not held part way (%0d words)", partial));
+    reset_pulse(0, 100.0);
+    tready_mode = 0;
+    xfer_now = 1'b1;
+    check_register(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "after the core reset in a packet");
+    check_register(REG_CONTROL, 32'h0, 32'hFFFF_FFFF, "after the core reset in a packet");
+    #20000.0;
+    if (packet_count != first || word_count != 0)
+      fail($sformatf("result words after the core reset in a packet (%0d packets, %0d words)", packet_count - first,
+                     word_count));
+    clear_memories("after the core reset in a packet");
+    write_errors_set(32'h0000_0012, MAP_DETERMINISM, 1'b1);
+    wait_packets(first + 2, 900.0, "first slot after the core reset in a packet");
+    if (packet_count != first + 2)
+      fail($sformatf("%0d packets after the core reset in a packet, expected 2", packet_count - first));
+    compare_packets(first, reference, "first slot after the core reset in a packet");
+    $display("packet cut after %0d words", partial);
+    finish_run();
+  endtask
+
   // Run selection and watchdog
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1271,6 +1624,7 @@ module beam_searcher_tb;
       "resets": run_resets();
       "reset_min": run_reset_min();
       "core_reset_ctrl": run_core_reset_ctrl();
+      "errors": run_errors();
       default: run_case();
     endcase
   end

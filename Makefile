@@ -5,10 +5,10 @@ SHELL := /bin/bash
 CONFIG := signoff/beam_searcher.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: test ci model cases-check bench correlator-bench signoff-ci early check-floorplan signoff
+.PHONY: test ci model cases-check signoff-ci early
 
 # Everything CI runs, in order
-ci: model cases-check correlator-bench signoff-ci ci-flow early check-floorplan
+ci: model cases-check correlator-bench signoff-ci ci-flow early floorplan-check-fails
 	@echo "ci: all stages passed"
 
 test: ci

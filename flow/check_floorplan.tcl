@@ -173,7 +173,7 @@ foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if { [is_scan_flop $inst] } {
     incr scan_flops
-  } elseif { [regexp {^sg13g2_(df|sdf|dl)} $master_name] } {
+  } elseif { [regexp {^sg13g2_(df|sdf|dl[hl])} $master_name] } {
     lappend plain "[$inst getName] ($master_name)"
   }
 }

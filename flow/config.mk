@@ -74,6 +74,7 @@ export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/connect_supplies.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

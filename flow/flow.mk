@@ -16,7 +16,7 @@ FLOW_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_CHECK = $(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/$(1)) CHECK_DB=$(2) \
   RUN_LOG_NAME_STEM=$(basename $(1))_$(basename $(2))
 
-.PHONY: synth floorplan place ci-flow flow-checks flow-timing flow-image
+.PHONY: synth floorplan place ci-flow flow-checks flow-timing flow-image floorplan-check-fails
 
 synth:
 	$(FLOW_ORFS) synth
@@ -56,3 +56,12 @@ flow-image:
 	  -rd lefs="$(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_tech.lef sg13g2_stdcell.lef \
 	  RM_IHPSG13_1P_256x64_c2_bm_bist.lef RM_IHPSG13_1P_256x48_c2_bm_bist.lef)" \
 	  -rd out=$(abspath $(FLOW_WORK_HOME))/placement.png
+
+# The floorplan check must fail on a copy of the global placement with one SRAM turned
+floorplan-check-fails:
+	$(call FLOW_CHECK,flip_macro.tcl,3_3_place_gp.odb)
+	if $(call FLOW_CHECK,check_floorplan.tcl,3_3_place_gp_flipped.odb) > $(FLOW_WORK_HOME)/flipped_check.log 2>&1; then \
+	  echo "check_floorplan passed a database with a turned SRAM"; exit 1; \
+	else \
+	  grep FAIL $(FLOW_WORK_HOME)/flipped_check.log; echo "check_floorplan failed on the turned SRAM, as it must"; \
+	fi

@@ -1,57 +1,88 @@
-# Placement picture of a DEF, drawn with the kit's LEF views
-# Usage: klayout -zz -r save_image.py -rd def=FILE -rd lefs="LEF ..." -rd out=FILE.png
+# Placement picture of a DEF, cells coloured by unit
+# Usage: klayout -zz -r save_image.py -rd def_=FILE -rd lefs="LEF ..." -rd out=FILE.png
+
+import re
 
 import pya
 
-options = pya.LoadLayoutOptions()
-config = options.lefdef_config
-config.lef_files = lefs.split()
-config.read_lef_with_def = False
-config.produce_cell_outlines = True
-config.cell_outline_layer = "OUTLINE (235/0)"
-config.produce_placement_blockages = True
-config.placement_blockage_layer = "PLACEMENT_BLK (236/0)"
-config.produce_regions = False
-config.produce_routing = False
-config.produce_special_routing = False
-config.produce_pins = False
-config.produce_obstructions = False
-config.produce_via_geometry = False
-config.produce_lef_pins = False
+UNITS = {
+    "u_correlator": "#2e86de",
+    "u_profile_unit": "#10ac84",
+    "u_lms": "#ee5253",
+    "u_lane0": "#8e44ad",
+    "u_lane1": "#8e44ad",
+    "u_streamer": "#ff9f43",
+    "u_register_file": "#576574",
+    "u_sequencer": "#576574",
+    "u_control_port": "#576574",
+}
+OTHER = "#a5b1c2"
+MACRO = "#f6c744"
+
+# Cell sizes from the LEF views
+sizes = {}
+for path in lefs.split():
+    macro = None
+    for line in open(path):
+        words = line.split()
+        if len(words) >= 2 and words[0] == "MACRO":
+            macro = words[1]
+        elif macro and len(words) >= 4 and words[0] == "SIZE":
+            sizes[macro] = (float(words[1]), float(words[3]))
+
+# Placed components of the DEF
+text = open(def_).read()
+units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+die = [int(value) / units for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+pattern = re.compile(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", re.S)
+
+layout = pya.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("placement")
+layers = {}
+
+
+def layer_of(color):
+    if color not in layers:
+        layers[color] = layout.layer(len(layers) + 1, 0)
+    return layers[color]
+
+
+for name, master, x, y, orient in pattern.findall(section):
+    if master not in sizes or master.startswith("sg13g2_fill") or master.startswith("sg13g2_decap"):
+        continue
+    width, height = sizes[master]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    x0, y0 = int(x) / units, int(y) / units
+    if master.startswith("RM_IHPSG13"):
+        color = MACRO
+    else:
+        color = UNITS.get(name.replace("\\", "").split("/")[0], OTHER)
+    top.shapes(layer_of(color)).insert(pya.DBox(x0, y0, x0 + width, y0 + height))
+
+boundary = layer_of("#000000")
+top.shapes(boundary).insert(pya.DPath([pya.DPoint(die[0], die[1]), pya.DPoint(die[2], die[1]), pya.DPoint(die[2], die[3]),
+                                       pya.DPoint(die[0], die[3]), pya.DPoint(die[0], die[1])], 2.0))
 
 view = pya.LayoutView()
-view.load_layout(def_, options, True)
-view.max_hier()
+index = view.create_layout(True)
+view.cellview(index).layout().assign(layout)
+view.cellview(index).cell = view.cellview(index).layout().top_cell()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
-view.set_config("cell-box-visible", "false")
-
-# Outlines of cells and SRAMs and the halos; wiring and pins hidden
-layout = view.cellview(0).layout()
-top = view.cellview(0).cell
-outline = layout.find_layer(235, 0)
-die = top.dbbox()
-if outline is not None:
-    die = top.dbbox_per_layer(outline)
-    top.shapes(outline).clear()
-for cell in layout.each_cell():
-    for layer_index in layout.layer_indexes():
-        cell.shapes(layer_index).clear(pya.Shapes.STexts)
-shown = {(235, 0): "#1f3a93", (236, 0): "#f39c12"}
-for layer_index in layout.layer_indexes():
-    info = layout.get_info(layer_index)
+for color, layer in layers.items():
+    info = layout.get_info(layer)
     properties = pya.LayerPropertiesNode()
-    properties.source_layer = info.layer
-    properties.source_datatype = info.datatype
-    key = (info.layer, info.datatype)
-    if key in shown:
-        properties.fill_color = int(shown[key][1:], 16)
-        properties.frame_color = int(shown[key][1:], 16)
-        properties.dither_pattern = 5 if key == (235, 0) else 2
-    else:
-        properties.visible = False
+    properties.source = f"{info.layer}/{info.datatype}@1"
+    properties.fill_color = int(color[1:], 16)
+    properties.frame_color = int(color[1:], 16)
+    properties.dither_pattern = 0
+    properties.width = 0
     view.insert_layer(view.end_layers(), properties)
 
-view.zoom_box(die.enlarged(20.0, 20.0))
-view.save_image(out, 1600, 1000)
+view.max_hier()
+view.zoom_box(pya.DBox(die[0], die[1], die[2], die[3]).enlarged(20.0, 20.0))
+view.save_image(out, 1200, 760)

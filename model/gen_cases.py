@@ -553,7 +553,12 @@ RUNS = [workload, levels, clear, lane_stop, slot4_first, shadow, stall]
 
 
 def main():
+    global CASES
     selected = sys.argv[1:]
+    if "--out" in selected:
+        place = selected.index("--out")
+        CASES = selected[place + 1]
+        del selected[place:place + 2]
     for build in RUNS:
         if not selected or build.__name__ in selected:
             build().write_files()

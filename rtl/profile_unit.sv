@@ -148,6 +148,8 @@ module profile_unit (
   end
 
   // Operand stage
+  // The operands load every cycle; operand_valid qualifies them, which keeps the wide feed enable off the
+  // tap multiplexer's critical path.
   logic        operand_valid;
   logic        operand_first;
   logic        operand_last;
@@ -167,10 +169,8 @@ module profile_unit (
       operand_valid <= feed;
       operand_first <= feed & (feed_antenna == 3'd0);
       operand_last <= feed & (feed_antenna == 3'd7);
-      if (feed) begin
-        operand_tap <= tap_data[32*feed_antenna +: 32];
-        operand_weight <= weights[feed_antenna];
-      end
+      operand_tap <= tap_data[32*feed_antenna +: 32];
+      operand_weight <= weights[feed_antenna];
       if (feed && feed_antenna == 3'd0) begin
         operand_shift <= tap_shift;
       end

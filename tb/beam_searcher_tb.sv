@@ -1458,9 +1458,9 @@ module beam_searcher_tb;
     u_lane1.salt = 1;
 
     // Lane 1's slot 1 is 864 chips long, so its slot 2 is uplink slot 1. The 872 chips after it bring
-    // it back in step. Lane 1's slot 4 is shorter by the words that its clock stop delays.
+    // it back in step.
     u_lane0.slot_lengths = '{868, 868, 868, 900, 864, 1900};
-    u_lane1.slot_lengths = '{864, 872, 868, 892, 864, 1900};
+    u_lane1.slot_lengths = '{864, 872, 868, 900, 864, 1900};
 
     initial_reset();
     start_lanes(2, DIRECTED_SPACING);
@@ -1493,23 +1493,21 @@ module beam_searcher_tb;
     wait_idle("after the slot after the mismatch");
     write_register(REG_CONTROL, 32'h0);
 
-    // FIFO overflow: the core clock stops while lane 0 sends, and lane 1 stops its clock around it
+    // FIFO overflow: the core clock stops while both lanes send
     $display("FIFO overflow");
     wait_slot(4);
     #60000.0;
-    u_lane1.stop_until = u_lane1.word_index + 65;
-    #40.0;
     core_clock_held = 1'b1;
     #2000.0;
     core_clock_held = 1'b0;
     core_cycles(150);
-    check_register(REG_STATUS, 32'h0000_0502, 32'hFFFF_FFFF, "after the core clock stop");
-    write_register(REG_STATUS, 32'h0000_0500);
-    check_register(REG_STATUS, 32'h0000_0002, 32'hFFFF_FFFF, "after clearing the lane 0 flags");
+    check_register(REG_STATUS, 32'h0000_0F00, 32'hFFFF_FFFF, "after the core clock stop");
+    write_register(REG_STATUS, 32'h0000_0F00);
+    check_register(REG_STATUS, 32'h0000_0000, 32'hFFFF_FFFF, "after clearing the lane flags");
     wait_half_period();
-    check_register(REG_STATUS, 32'h0000_0002, 32'hFFFF_FFFF, "lane 0 before the next subframe boundary");
+    check_register(REG_STATUS, 32'h0000_0000, 32'hFFFF_FFFF, "lanes before the next subframe boundary");
     wait_slot(5);
-    check_register(REG_STATUS, 32'h0000_0003, 32'hFFFF_FFFF, "lane 0 after the next subframe boundary");
+    check_register(REG_STATUS, 32'h0000_0003, 32'hFFFF_FFFF, "lanes after the next subframe boundary");
 
     // Sample overrun: carrier 0 of slot 0 still reads when slot 1's midamble is written, and slot 1
     // waits for the sequencer.

@@ -1,0 +1,20 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Timing is setup at the slow corner
+(1.08 V, 125 C) with 5% derate and the SDC's uncertainty, on estimated wire parasitics until the design is
+routed. Area is standard-cell area without fill. Runs are named by the stage they reached.
+
+======================== ======== ============= ============ ============= ========== ========= ============ ===========================
+Run                      Commit   Stage reached WNS core ns  TNS core ns   Hold ns    Overflow  DRC count    Cell area mm2
+======================== ======== ============= ============ ============= ========== ========= ============ ===========================
+synthesis-s8             0dbcf35  synthesis     not timed    not timed     not timed  none      none         1.222 (80,891 cells)
+placement-s4             6b1cb1c  placement     -5.957       -2,189.8      not timed  not run   not run      1.117 (46.2% utilization)
+placement-s4-repaired    see text placement     -0.064       -0.561        not timed  not run   not run      1.120 (46.3% utilization)
+======================== ======== ============= ============ ============= ========== ========= ============ ===========================
+
+Records:
+
+- synthesis-s8.rst: the first synthesis at eight correlator shifts, and the choice of four.
+- placement-s4.rst: placement on the banded floorplan, before and after timing repair, with the picture
+  (placement.png).

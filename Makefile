@@ -25,7 +25,7 @@ cases-check:
 signoff-ci:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci
 
-EARLY_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
+EARLY_ODB ?= $(FLOW_RESULTS)/3_place.odb
 
 early:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(EARLY_ODB) --out build/signoff/early

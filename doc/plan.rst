@@ -7,7 +7,7 @@ channel of each of 16 users by correlation, adapts each user's eight antenna wei
 user's own shifted midamble, and keeps a leaky power profile of each user's beamformed channel taps.
 Weights and profiles leave on a 32-bit AXI4-Stream towards the uplink hub. The block is hardened flat in
 IHP SG13G2 as the level ``beam_searcher``. What is seen at its ports and registers is specified in the
-interface document (doc/interface.rst).
+interface specification, "Beam searcher interface".
 
 Data flow
 ---------
@@ -177,8 +177,11 @@ Floorplan
 The outline is a rectangle of about 1.6:1, long side south, sized at 52% starting utilization (standard
 cells and macros over the core). The eight macros cover 0.656 mm2 (four of 784.48 x 118.78 um and four of
 596.48 x 118.78 um). The first estimate of the cells is 0.80 mm2, which gives a core of
-(0.656 + 0.80) / 0.52 = 2.80 mm2, that is about 2,120 x 1,325 um. The outline is set at RTL freeze from the
-measured cell area.
+(0.656 + 0.80) / 0.52 = 2.80 mm2, that is about 2,120 x 1,325 um. The first synthesis measured far more
+(see Size), so the core is now 2,481 x 1,550 um (3.85 mm2), sized from the first scan netlist at eight
+shifts. At four shifts the scan netlist has 1.060 mm2 of cells, and 52% starting utilization gives
+(0.656 + 1.060) / 0.52 = 3.30 mm2, that is 2,298 x 1,436 um at 1.6:1. The outline is set at RTL freeze from
+the cell area measured then; until then the placed design runs at about 46%.
 
 ==================== ========= ========================================================================
 Band, south to north Height    Contents
@@ -193,7 +196,8 @@ LMS band             230 um    four LMS slices, each at its SRAM's pins, and the
 Row W high           119 um    u_weight0, u_weight1, pins south, on the north edge
 ==================== ========= ========================================================================
 
-The bands add up to 80 + 119 + 500 + 119 + 30 + 119 + 230 + 119 = 1,316 um. Rows S and P start 60 um
+The bands add up to 80 + 119 + 500 + 119 + 30 + 119 + 230 + 119 = 1,316 um. In the larger core the extra
+height goes to the correlator and LMS bands. Rows S and P start 60 um
 from the west edge with 140 um between their two macros. The weight rows leave the same 140 um gap in
 line, so the 128 sample bits reach the LMS band and the 48-bit weight bus reaches the profile unit through
 one vertical channel. No signal crosses a macro row elsewhere, since the SRAMs block Metal1 to Metal4 and
@@ -229,15 +233,37 @@ Test
 ----
 
 Every flop is a scan flop (``sg13g2_sdfrbpq``), and the chains are stitched by placement with at most 500
-flops each, each within one clock domain. At about 8,000 core flops that makes 17 core chains of at most
-about 470, and one chain each for the two lanes and the control domain, 20 in all. In ``scan_mode`` every
+flops each, each within one clock domain. The design has 8,800 flops at four correlator shifts: 8,307 on
+core_clk in 17 chains of 488 or 489, 207 on each lane clock and 79 on ctrl_clk, 20 chains in all. A
+synchronizer's first stage is always followed in its chain by its second stage, so no chain ends on one. In ``scan_mode`` every
 asynchronous reset comes straight from its pin and every clock gate is held open by its test enable
 (``scan_en``). The correlator array and the LMS engine each have their own clock gate.
 
 Size
 ----
 
-The correlator is the bulk of the design, about 1,700 cells per shift column (640 of them flops: 256
-accumulator bits, 128 bits of sample pipeline and 256 of unload chain). ``CORRELATOR_SHIFTS`` is a package
-constant from 4 to 12, planned at 8, and is set after the first synthesis to come nearest 31,000 cells.
-The LMS engine is about 8,000 cells and the rest about 8,000.
+The plan estimated about 31,000 cells: about 1,700 per correlator shift column (640 of them flops: 256
+accumulator bits, 128 bits of sample pipeline and 256 of unload chain), about 8,000 for the LMS engine and
+8,000 for the rest. ``CORRELATOR_SHIFTS`` is a package constant from 4 to 12, set after the first
+synthesis to come nearest 31,000 cells.
+
+The first synthesis, at eight shifts, gave 80,891 cells. A column came to about 4,100 cells, the LMS engine
+to 23,400 and the profile unit to 11,500. ``CORRELATOR_SHIFTS`` is therefore 4, the lowest accepted value:
+
+=================== ========= ==========
+Unit                Cells     Area um2
+=================== ========= ==========
+u_lms               23,411    330,301
+u_correlator        16,903    267,499
+u_profile_unit      11,347    148,669
+u_streamer          2,600     41,445
+u_register_file     2,492     47,591
+u_lane0, u_lane1    3,229     53,394
+u_profile_store     1,459     17,934
+u_weight_memory     1,395     21,000
+other units         1,899     35,147
+Total               64,735    962,980
+=================== ========= ==========
+
+That is 61,068 cells without buffers, still about twice the plan's estimate. At four shifts the correlation
+takes 4,096 cycles and both carriers still fit the slot (see Cycle budget).

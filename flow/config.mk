@@ -21,6 +21,8 @@ export CORE_AREA = $(DIE_MARGIN) $(DIE_MARGIN) $(shell echo "$(CORE_WIDTH) $(COR
 export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/beam_searcher_pkg.sv \
   $(filter-out %/beam_searcher_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
+# The flow unsets SDC_FILE by the clock tree step, so the hook reads it under this name
+export BLOCK_SDC = $(PROJECT_DIR)/constraints/func.sdc
 
 # SRAM macros, both corners
 SRAM_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
@@ -74,7 +76,7 @@ export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/connect_supplies.tcl
-export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_repair.tcl
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
@@ -84,4 +86,6 @@ export MAX_ROUTING_LAYER = Metal5
 export CTS_CLUSTER_SIZE  = 8
 export CTS_BUF_DISTANCE  = 100
 export HOLD_SLACK_MARGIN = 0.05
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_REPORT_METRICS = 1

@@ -16,7 +16,7 @@ FLOW_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_CHECK = $(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/$(1)) CHECK_DB=$(2) \
   RUN_LOG_NAME_STEM=$(basename $(1))_$(basename $(2))
 
-.PHONY: synth floorplan place ci-flow flow-checks flow-timing flow-image floorplan-check-fails
+.PHONY: synth floorplan place cts ci-flow flow-checks flow-timing flow-image floorplan-check-fails
 
 synth:
 	$(FLOW_ORFS) synth
@@ -25,19 +25,22 @@ synth:
 floorplan: synth
 	$(FLOW_ORFS) floorplan
 
-# Placement ends with a setup and hold repair on the legal placement (3_6)
+# Detailed placement ends with a setup and hold repair on the legal placement (place_repair.tcl)
 place: floorplan
 	$(FLOW_ORFS) place
-	$(FLOW_ORFS) place_repair_timing
 	$(MAKE) --no-print-directory flow-checks FLOW_CHECK_DB=$(PLACED_DB)
 	$(MAKE) --no-print-directory flow-timing flow-image
 
-# CI: through global placement with the scan chains stitched
-ci-flow: synth
-	$(FLOW_ORFS) $(abspath $(FLOW_RESULTS))/3_3_place_gp.odb
-	$(MAKE) --no-print-directory flow-checks FLOW_CHECK_DB=3_3_place_gp.odb
+cts: place
+	$(FLOW_ORFS) cts
 
-PLACED_DB = 3_6_place_repair_timing.odb
+# CI: through detailed placement and its repair, with the scan chains stitched. Global placement alone
+# leaves a few cells overlapping the macros, which only legalization removes.
+ci-flow: synth
+	$(FLOW_ORFS) place
+	$(MAKE) --no-print-directory flow-checks FLOW_CHECK_DB=$(PLACED_DB)
+
+PLACED_DB = 3_place.odb
 PLACED_ODB = $(FLOW_RESULTS)/$(PLACED_DB)
 FLOW_CHECK_DB ?= $(PLACED_DB)
 
@@ -48,7 +51,7 @@ flow-checks:
 	exit $$status
 
 flow-timing:
-	$(call FLOW_CHECK,report_timing.tcl,$(PLACED_DB)) | tee $(FLOW_REPORTS)/3_6_place_timing.rpt
+	$(call FLOW_CHECK,report_timing.tcl,$(PLACED_DB)) | tee $(FLOW_REPORTS)/3_place_timing.rpt
 
 flow-image:
 	$(call FLOW_CHECK,write_def.tcl,$(PLACED_DB))
@@ -57,10 +60,10 @@ flow-image:
 	  RM_IHPSG13_1P_256x64_c2_bm_bist.lef RM_IHPSG13_1P_256x48_c2_bm_bist.lef)" \
 	  -rd out=$(abspath $(FLOW_WORK_HOME))/placement.png
 
-# The floorplan check must fail on a copy of the global placement with one SRAM turned
+# The floorplan check must fail on a copy of the placement with one SRAM turned
 floorplan-check-fails:
-	$(call FLOW_CHECK,flip_macro.tcl,3_3_place_gp.odb)
-	if $(call FLOW_CHECK,check_floorplan.tcl,3_3_place_gp_flipped.odb) > $(FLOW_WORK_HOME)/flipped_check.log 2>&1; then \
+	$(call FLOW_CHECK,flip_macro.tcl,$(PLACED_DB))
+	if $(call FLOW_CHECK,check_floorplan.tcl,$(basename $(PLACED_DB))_flipped.odb) > $(FLOW_WORK_HOME)/flipped_check.log 2>&1; then \
 	  echo "check_floorplan passed a database with a turned SRAM"; exit 1; \
 	else \
 	  grep FAIL $(FLOW_WORK_HOME)/flipped_check.log; echo "check_floorplan failed on the turned SRAM, as it must"; \

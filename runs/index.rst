@@ -10,7 +10,8 @@ Run                      Commit   Stage reached WNS core ns  TNS core ns   Hold 
 ======================== ======== ============= ============ ============= ========== ========= ============ ===========================
 synthesis-s8             0dbcf35  synthesis     not timed    not timed     not timed  none      none         1.222 (80,891 cells)
 placement-s4             6b1cb1c  placement     -5.957       -2,189.8      not timed  not run   not run      1.117 (46.2% utilization)
-placement-s4-repaired    see text placement     -0.064       -0.561        not timed  not run   not run      1.120 (46.3% utilization)
+placement-s4-repaired    cd6f5d7  placement     -0.064       -0.561        not timed  not run   not run      1.120 (46.3% utilization)
+global-route-probe       cd6f5d7  global route  not timed    not timed     not timed  0         not run      1.120
 ======================== ======== ============= ============ ============= ========== ========= ============ ===========================
 
 Records:
@@ -18,3 +19,5 @@ Records:
 - synthesis-s8.rst: the first synthesis at eight correlator shifts, and the choice of four.
 - placement-s4.rst: placement on the banded floorplan, before and after timing repair, with the picture
   (placement.png).
+- global-route-probe.rst: global routing of that placement, congestion and the nets through the gap.
+- mutants.rst: mutation testing and the surviving mutants.

@@ -23,7 +23,7 @@ cases-check:
 	diff -r tests/cases build/cases
 
 signoff-ci:
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 EARLY_ODB ?= $(FLOW_RESULTS)/3_place.odb
 

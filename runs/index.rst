@@ -12,6 +12,7 @@ synthesis-s8             0dbcf35  synthesis     not timed    not timed     not t
 placement-s4             6b1cb1c  placement     -5.957       -2,189.8      not timed  not run   not run      1.117 (46.2% utilization)
 placement-s4-repaired    cd6f5d7  placement     -0.064       -0.561        not timed  not run   not run      1.120 (46.3% utilization)
 global-route-probe       cd6f5d7  global route  not timed    not timed     not timed  0         not run      1.120
+cts-first                0a78449  clock tree    +0.002       0.0           +0.050     not run   not run      see record
 ======================== ======== ============= ============ ============= ========== ========= ============ ===========================
 
 Records:
@@ -21,3 +22,4 @@ Records:
   (placement.png).
 - global-route-probe.rst: global routing of that placement, congestion and the nets through the gap.
 - mutants.rst: mutation testing and the surviving mutants.
+- cts-first.rst: the first clock tree, its latency and skew.

@@ -68,7 +68,7 @@ Verilator, KLayout, Python 3.11 and GNU make, with the IHP SG13G2 kit in $PDK_RO
 
 runs what CI runs (.ci/run calls it): the reference model's self-tests, a check that the committed test
 cases equal the generator's output, the correlator unit bench at 4, 8 and 12 shifts, `signoff run` of the
-lock, design, bench and mutation checks, the flow through detailed placement with the design and floorplan
+lock, design, bench, coverage and mutation checks, the flow through detailed placement with the design and floorplan
 checks, `signoff run --early` on the placed database, and the floorplan check on a database with one SRAM
 turned, where it must fail.
 

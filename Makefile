@@ -8,7 +8,7 @@ SIGNOFF_JOBS ?= 8
 .PHONY: test ci model cases-check signoff-ci early
 
 # Everything CI runs, in order
-ci: model cases-check correlator-bench signoff-ci ci-flow early floorplan-check-fails
+ci: model cases-check correlator-bench signoff-ci ci-flow early floorplan-check-fails scan-flush scan-flush-fails four-state
 	@echo "ci: all stages passed"
 
 test: ci
@@ -32,3 +32,5 @@ early:
 
 include tb/bench.mk
 include flow/flow.mk
+include tests/scan_flush/scan_flush.mk
+include tests/four_state/four_state.mk

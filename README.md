@@ -47,9 +47,10 @@ and 18 of 20 caught), line and branch coverage of at least 90%, the mode constra
 --early` passes sdc, constrained and exceptions), and placement on the banded floorplan within 5% of the
 core period.
 
-Open: the cell count is about twice the plan's estimate; the clock trees, routing, GDS, the full sign-off
-run and the project's own checks that need a layout (per-lane table, scan shift simulation, four-state
-reset simulation, TopMetal2 spacing); the RTL is not frozen. signoff/pending lists each open item.
+Open: the cell count is about twice the plan's estimate; a clock tree that meets its budgets (the first
+stock tree clocks the SRAMs at 3.1 ns), detailed routing, GDS, the full sign-off run and the project's
+own checks that need a layout (per-lane table, core clock table, TopMetal2 spacing); the scan flush and
+the four-state simulation pass, but not yet on a final netlist; the RTL is not frozen. signoff/pending lists each open item.
 
 Known weaknesses: the streamer is placed mid-way up the east side rather than beside the stream pins, and
 the LMS band spreads into the east column. Five mutants survive (run record mutants): an SRAM enable stuck at

@@ -69,9 +69,11 @@ Verilator, KLayout, Python 3.11 and GNU make, with the IHP SG13G2 kit in $PDK_RO
 
 runs what CI runs (.ci/run calls it): the reference model's self-tests, a check that the committed test
 cases equal the generator's output, the correlator unit bench at 4, 8 and 12 shifts, `signoff run` of the
-lock, design, bench, coverage and mutation checks, the flow through detailed placement with the design and floorplan
-checks, `signoff run --early` on the placed database, and the floorplan check on a database with one SRAM
-turned, where it must fail.
+lock, design, bench, coverage and mutation checks, the flow through detailed placement with the design and
+floorplan checks, `signoff run --early` on the placed database, the floorplan check on a database with one
+SRAM turned (where it must fail), the scan shift flush of every chain of the placed netlist and of a copy
+with a broken chain (where it must fail), and a four-state Icarus simulation of the synthesized netlist in
+which no output may be unknown after reset.
 
 Other targets: `make bench` (the top-level bench alone), `make place` (the flow through detailed placement
-with timing report and picture), `make cts`.
+with timing report and picture), `make cts`, `make scan-flush SCAN_DB=...`, `make four-state`.

@@ -13,6 +13,7 @@ placement-s4             6b1cb1c  placement     -5.957       -2,189.8      not t
 placement-s4-repaired    cd6f5d7  placement     -0.064       -0.561        not timed  not run   not run      1.120 (46.3% utilization)
 global-route-probe       cd6f5d7  global route  not timed    not timed     not timed  0         not run      1.120
 cts-first                0a78449  clock tree    +0.002       0.0           +0.050     not run   not run      see record
+global-route-first       0a78449  global route  +0.004       0.0           -0.140     0         not run      see record
 ======================== ======== ============= ============ ============= ========== ========= ============ ===========================
 
 Records:
@@ -23,3 +24,4 @@ Records:
 - global-route-probe.rst: global routing of that placement, congestion and the nets through the gap.
 - mutants.rst: mutation testing and the surviving mutants.
 - cts-first.rst: the first clock tree, its latency and skew.
+- global-route-first.rst: the first global route after the tree, and the antenna repair that did not finish.

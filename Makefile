@@ -34,3 +34,4 @@ include tb/bench.mk
 include flow/flow.mk
 include tests/scan_flush/scan_flush.mk
 include tests/four_state/four_state.mk
+include flow/clock_tables.mk

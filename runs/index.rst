@@ -24,4 +24,5 @@ Records:
 - global-route-probe.rst: global routing of that placement, congestion and the nets through the gap.
 - mutants.rst: mutation testing and the surviving mutants.
 - cts-first.rst: the first clock tree, its latency and skew.
+- clock-tables-cts-first.rst: per-lane and core clock tables of the first tree, estimated wires.
 - global-route-first.rst: the first global route after the tree, and the antenna repair that did not finish.

@@ -14,6 +14,7 @@ placement-s4-repaired    cd6f5d7  placement     -0.064       -0.561        not t
 global-route-probe       cd6f5d7  global route  not timed    not timed     not timed  0         not run      1.120
 cts-first                0a78449  clock tree    +0.002       0.0           +0.050     not run   not run      see record
 global-route-first       0a78449  global route  +0.004       0.0           -0.140     0         not run      see record
+route-first              0a78449  detailed rt.  not timed    not timed     -0.140     0         0 (router)   see record
 ======================== ======== ============= ============ ============= ========== ========= ============ ===========================
 
 Records:
@@ -22,6 +23,7 @@ Records:
 - placement-s4.rst: placement on the banded floorplan, before and after timing repair, with the picture
   (placement.png).
 - global-route-probe.rst: global routing of that placement, congestion and the nets through the gap.
+- route-first.rst: the first detailed route, clean in the router, and the antenna check that did not end.
 - mutants.rst: mutation testing and the surviving mutants.
 - cts-first.rst: the first clock tree, its latency and skew.
 - clock-tables-cts-first.rst: per-lane and core clock tables of the first tree, estimated wires.

@@ -19,9 +19,10 @@ each. runs/ holds the run table and a record of each run that decided something.
 
 ## Status
 
-The figures below come from commit cd6f5d7 and the runs named beside them. The design is not signed off:
-it has been taken through detailed placement and a global route probe, and no clock tree, detailed
-routing, GDS or full `signoff run` exists yet.
+The figures below come from commits cd6f5d7 and 0a78449 and the runs named beside them (runs/ has a
+record of each). The design is not signed off. It has been placed, given a first stock clock tree and
+routed globally without overflow; detailed routing converged with no router violations, but the route
+stage's antenna check did not finish, so no routed database, GDS or full `signoff run` exists yet.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -34,9 +35,9 @@ routing, GDS or full `signoff run` exists yet.
 | Macro area | at least 656,000 um2 | 656,124 um2 (eight macros' LEF sizes) | floorplan |
 | Utilization | 52% at the start | 45% at floorplan, 46.3% placed (core sized from the S = 8 netlist) | placement-s4-repaired |
 | Scan chains | at most 500 flops, one clock each | 20 chains, at most 489 | placement-s4-repaired |
-| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, no overflow at global route | global-route-probe |
-| Lane capture skew, insertion, data-to-clock spread | 0.5, 2.7, 0.6 ns | not built (no clock tree) | none |
-| Core clock insertion and skew | 2.7, 0.6 ns | not built | none |
+| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5; no overflow at global route; detailed route 0 router violations | global-route-first, route-first |
+| Lane capture skew, insertion, data-to-clock spread (slow, estimated wires) | 0.5, 2.7, 0.6 ns | lane 0: 0.03, 0.96, 0.59; lane 1: 0.36, 1.70, 0.96 (fails) | clock-tables-cts-first |
+| Core clock insertion and skew (slow, estimated wires) | 2.7, 0.6 ns | 2.97, 0.62 (both fail; SRAMs clocked last) | clock-tables-cts-first |
 | Setup and hold at slow and fast corners, extracted | no negative slack | not run | none |
 | Static IR drop | 3% per rail | not run | none |
 | DRC and LVS | clean | not run | none |
@@ -48,7 +49,8 @@ and 18 of 20 caught), line and branch coverage of at least 90%, the mode constra
 core period.
 
 Open: the cell count is about twice the plan's estimate; a clock tree that meets its budgets (the first
-stock tree clocks the SRAMs at 3.1 ns), detailed routing, GDS, the full sign-off run and the project's
+stock tree clocks the SRAMs last, at 2.97 ns, and lane 1's bits spread by 0.96 ns); a route stage that
+completes (its antenna check did not end) and the GDS; the full sign-off run and the project's
 own checks that need a layout (per-lane table, core clock table, TopMetal2 spacing); the scan flush and
 the four-state simulation pass, but not yet on a final netlist; the RTL is not frozen. signoff/pending lists each open item.
 

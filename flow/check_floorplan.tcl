@@ -1,4 +1,6 @@
-# To see it fail, unlock the u_sample0 SRAM in a copy of the database, setOrient R0, write it, and run with CHECK_DB naming that copy.
+# Floorplan check: utilization, macro rows and orientations, halos, pins.
+# To see it fail, unlock the u_sample0 SRAM in a copy of the database, setOrient R0, write it, and run with CHECK_DB naming that copy
+# (make floorplan-check-fails), or give a utilization target far from the floorplan's (make utilization-fails).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source [file join [file dirname [info script]] setup.tcl]
@@ -36,8 +38,10 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr { ($cell_area + $macro_area) / [box_area $core] }]
-set low [expr { $::floorplan(utilization) - $::floorplan(utilization_band) }]
-set high [expr { $::floorplan(utilization) + $::floorplan(utilization_band) }]
+# UTILIZATION_TARGET replaces the planned utilization, so that a test can see the check fail
+set target [expr { [info exists ::env(UTILIZATION_TARGET)] ? $::env(UTILIZATION_TARGET) : $::floorplan(utilization) }]
+set low [expr { $target - $::floorplan(utilization_band) }]
+set high [expr { $target + $::floorplan(utilization_band) }]
 check utilization [expr { $utilization >= $low && $utilization <= $high }] \
   [format "%.1f%% (cells %.3f mm2, macros %.3f mm2), band %.0f%% to %.0f%%" [expr { 100 * $utilization }] \
     [expr { $cell_area / 1e12 }] [expr { $macro_area / 1e12 }] [expr { 100 * $low }] [expr { 100 * $high }]]

@@ -20,9 +20,10 @@ export CORE_AREA = $(DIE_MARGIN) $(DIE_MARGIN) $(shell echo "$(CORE_WIDTH) $(COR
 # Sources and constraints
 export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/beam_searcher_pkg.sv \
   $(filter-out %/beam_searcher_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
-export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/flow.sdc
+export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
 # The flow unsets SDC_FILE by the clock tree step, so the hook reads it under this name
-export BLOCK_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export BLOCK_SDC = $(PROJECT_DIR)/constraints/flow.sdc
 
 # SRAM macros, both corners
 SRAM_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
@@ -74,7 +75,7 @@ export LAYER_PARASITICS_FILE  = $(FLOW_DIR)/parasitics.tcl
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_repair.tcl
 
@@ -84,8 +85,12 @@ export MAX_ROUTING_LAYER = Metal5
 
 # Clock tree and repair
 export CTS_CLUSTER_SIZE  = 8
-export CTS_BUF_DISTANCE  = 100
+export CTS_BUF_DISTANCE  = 200
 export HOLD_SLACK_MARGIN = 0.05
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL  = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_REPORT_METRICS = 1
+
+# Finishing: filler cells only. The kit's decap cells, placed after detailed routing, are left out.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -2,7 +2,7 @@
 
 FLOW_HOME      ?= /opt/orfs/flow
 FLOW_WORK_HOME ?= build/flow
-FLOW_SDC       ?= constraints/func.sdc
+FLOW_SDC       ?= constraints/flow.sdc
 FLOW_CORES     ?= 6
 
 FLOW_RESULTS = $(FLOW_WORK_HOME)/results/ihp-sg13g2/beam_searcher/base
@@ -16,7 +16,7 @@ FLOW_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_CHECK = $(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/$(1)) CHECK_DB=$(2) \
   RUN_LOG_NAME_STEM=$(basename $(1))_$(basename $(2))
 
-.PHONY: synth floorplan place cts ci-flow flow-checks flow-timing flow-image floorplan-check-fails
+.PHONY: eco eco-parasitics utilization utilization-fails synth floorplan place cts route gds ci-flow flow-checks flow-timing flow-image floorplan-check-fails
 
 synth:
 	$(FLOW_ORFS) synth
@@ -33,6 +33,13 @@ place: floorplan
 
 cts: place
 	$(FLOW_ORFS) cts
+
+route: cts
+	$(FLOW_ORFS) route
+
+# Filler, final report with extraction, and the merged GDS
+gds: route
+	$(FLOW_ORFS) finish
 
 # CI: through detailed placement and its repair, with the scan chains stitched. Global placement alone
 # leaves a few cells overlapping the macros, which only legalization removes.
@@ -68,3 +75,41 @@ floorplan-check-fails:
 	else \
 	  grep FAIL $(FLOW_WORK_HOME)/flipped_check.log; echo "check_floorplan failed on the turned SRAM, as it must"; \
 	fi
+
+# Utilization at the floorplan: cells of the netlist and the SRAMs over the core
+FLOORPLAN_DB = 2_floorplan.odb
+
+# The floorplan database has no scan chains yet, so only the utilization line of the check counts here.
+utilization:
+	$(call FLOW_CHECK,check_floorplan.tcl,$(FLOORPLAN_DB)) > $(FLOW_REPORTS)/floorplan_check.rpt 2>&1 || true
+	grep "utilization" $(FLOW_REPORTS)/floorplan_check.rpt
+	grep -q "^PASS utilization" $(FLOW_REPORTS)/floorplan_check.rpt
+
+# The utilization check must fail against a target of 70%
+utilization-fails:
+	if UTILIZATION_TARGET=0.70 $(call FLOW_CHECK,check_floorplan.tcl,$(FLOORPLAN_DB)) > $(FLOW_WORK_HOME)/utilization_fails.log 2>&1; then \
+	  echo "check_floorplan passed a 70% utilization target"; exit 1; \
+	fi
+	grep "FAIL utilization" $(FLOW_WORK_HOME)/utilization_fails.log
+	echo "the utilization check failed against a 70% target, as it must"
+
+# ECO on the routed base: repair against the parasitics that the sign-off command extracts from it, then
+# incremental routing, final report and GDS in the flow variant eco (flow/eco.tcl)
+ECO_RESULTS = $(FLOW_WORK_HOME)/results/ihp-sg13g2/beam_searcher/eco
+ECO_SPEF_DIR = build/signoff/eco_parasitics/parasitics
+
+eco-parasitics: gds
+	mkdir -p build/signoff
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) -D flow=$(FLOW_WORK_HOME) -D variant=base --only parasitics \
+	  --out build/signoff/eco_parasitics 2>&1 | tee build/signoff/eco_parasitics.log
+	test -f $(ECO_SPEF_DIR)/slow_1p08V_125C.spef && test -f $(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+
+eco: eco-parasitics
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
+	$(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_DIR))/slow_1p08V_125C.spef \
+	  ECO_SPEF_FAST=$(abspath $(ECO_SPEF_DIR))/fast_1p32V_m40C.spef
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(FLOW_ORFS) FLOW_VARIANT=eco do-6_report do-gds

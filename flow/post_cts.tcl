@@ -1,4 +1,8 @@
-# After the tree, port budgets count from the mean clock arrival, so the SDC is read again before repair
+# After the tree, the SRAM clock pins go back on the register tree (sram_clock.tcl)
+source [file join [file dirname [info script]] sram_clock.tcl]
+sram_clock_attach
+
+# Port budgets count from the mean clock arrival, so the SDC is read again before repair
 
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)

@@ -2,10 +2,16 @@ include = "signoff/beam_searcher.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+# The flow's work folder; another run's folder is given by -D flow=...
+flow = "build/flow"
+# The flow variant whose layout is judged: base, or eco after the ECO stage (make eco)
+variant = "eco"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/beam_searcher/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/beam_searcher/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/beam_searcher/base/6_final.gds"
+synth = "$flow/results/ihp-sg13g2/beam_searcher/base/1_2_yosys.v"
+odb = "$flow/results/ihp-sg13g2/beam_searcher/$variant/6_final.odb"
+gds = "$flow/results/ihp-sg13g2/beam_searcher/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -26,3 +32,67 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement; scan_en and scan_mode are 0 in functional use"
+
+[[timing.macro_pin]]
+name = ["*/u_macro/A_DOUT*"]
+reason = "the SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a library whose unit is pF (0.064 fF), below any input pin; the outputs are held to the SDC's limits instead"
+
+# Clock-domain crossings (doc/interface.rst, Clocks and resets; doc/plan.rst, Clocking)
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane0.u_fifo.write_gray", "u_lane0.u_fifo.write_binary[3]", "u_lane1.u_fifo.write_gray", "u_lane1.u_fifo.write_binary[3]", "u_lane0.u_fifo.read_gray", "u_lane0.u_fifo.read_binary[3]", "u_lane1.u_fifo.read_gray", "u_lane1.u_fifo.read_binary[3]"]
+reason = "Gray-coded FIFO pointers, one bit into each synchronizer (three stages lane to core, two core to lane); synthesis merges the top Gray bit with the top binary bit, which are equal"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control_port.request", "u_control_port.core_acknowledge"]
+reason = "control port handshake: the request level crosses into the core and the acknowledge level back, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane0.u_fifo.storage"]
+to = ["u_lane0.u_fifo.word_data", "u_lane0.u_fifo.word_lost"]
+reason = "FIFO words, written a full synchronizer delay before the synchronized write pointer lets the core read them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane1.u_fifo.storage"]
+to = ["u_lane1.u_fifo.word_data", "u_lane1.u_fifo.word_lost"]
+reason = "FIFO words, written a full synchronizer delay before the synchronized write pointer lets the core read them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control_port.request_write", "u_control_port.request_address", "u_control_port.request_wdata"]
+to = ["u_control_port.access_write", "u_control_port.access_address", "u_control_port.access_wdata"]
+reason = "control access held stable from before the request level rises until the acknowledge returns; the core takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control_port.core_rdata"]
+to = ["u_control_port.ctrl_rdata"]
+reason = "read data held stable in the core while the acknowledge is high; the control side takes it on the rising edge of the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage", "u_lane0_reset.stage", "u_lane1_reset.stage"]
+reason = "core reset, asserted asynchronously and released through a two-stage synchronizer in each domain it resets"
+
+[[crossing]]
+scheme = "reset"
+from = ["lane0_rst_n"]
+to = ["u_lane0_reset.stage", "u_lane0_clear_sync.stage"]
+reason = "lane 0 reset: released through the lane's synchronizer, and taken into the core as a synchronized clear"
+
+[[crossing]]
+scheme = "reset"
+from = ["lane1_rst_n"]
+to = ["u_lane1_reset.stage", "u_lane1_clear_sync.stage"]
+reason = "lane 1 reset: released through the lane's synchronizer, and taken into the core as a synchronized clear"
+
+[[crossing]]
+scheme = "reset"
+from = ["ctrl_rst_n"]
+to = ["u_ctrl_reset.stage", "u_ctrl_clear_sync.stage"]
+reason = "control reset: released through the control synchronizer, and taken into the core as a synchronized clear"

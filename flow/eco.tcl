@@ -1,0 +1,99 @@
+# ECO on the routed database: timing and electrical repair with the sign-off command's extracted
+# parasitics, then incremental routing of what changed. Run by 'make eco' in the flow variant eco.
+#
+# The flow's estimate of wire load comes from the platform's per-layer values, which match the
+# extraction on average but not on long nets that detour or run beside others for hundreds of um
+# (run signoff-first: a 48-bit weight bus bit at 341 fF against about 75 fF estimated, and setup
+# missed by 2.35 ns at sign-off while global route had met it). This stage repairs against the
+# extracted loads of the sign-off run.
+#
+# Inputs: RESULTS_DIR/eco_start.odb and .sdc (copies of the routed base), ECO_SPEF_SLOW, ECO_SPEF_FAST.
+# Output: RESULTS_DIR/6_1_fill.odb and 6_1_fill.sdc, which the flow's final report and GDS stages take.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco_start.odb eco_start.sdc
+set_propagated_clock [all_clocks]
+
+foreach corner {slow fast} {
+  set spef $::env(ECO_SPEF_[string toupper $corner])
+  if { ![file exists $spef] } {
+    utl::error FLW 9500 "Extracted parasitics $spef not found."
+  }
+  log_cmd read_spef -corner $corner $spef
+}
+
+proc eco_report { stage } {
+  puts "ECO $stage:"
+  report_worst_slack -max -digits 3
+  report_tns -digits 3
+  report_worst_slack -min -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -no_line_splits
+}
+
+# Connections and places of every signal net, to find the nets that the repair touches
+proc net_keys { } {
+  set keys [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] || [$net getSigType] eq "POWER" || [$net getSigType] eq "GROUND" } {
+      continue
+    }
+    set key {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend key [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set keys [$net getName] [lsort $key]
+  }
+  return $keys
+}
+
+eco_report "start"
+
+set before [net_keys]
+remove_fillers
+global_route -start_incremental
+
+# Electrical limits first (slew, capacitance, fanout), then setup, then hold at both corners
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+
+# Every net whose pins, cells or places changed loses its wires and is routed again
+set after [net_keys]
+set changed 0
+dict for {name key} $after {
+  if { ![dict exists $before $name] || [dict get $before $name] ne $key } {
+    set net [[ord::get_db_block] findNet $name]
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+}
+utl::info FLW 9501 "ECO: $changed nets changed and are routed again."
+
+global_route -end_incremental
+global_connect
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+log_cmd detailed_route {*}$route_args
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+if { ![design_is_routed] } {
+  error "ECO: the design has unrouted nets."
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# Timing with the estimate on the rerouted nets and the extraction on the rest, for the record only;
+# the sign-off command extracts the result afresh.
+eco_report "end"
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -1,0 +1,4 @@
+# After global placement: lane capture flops onto the lane strip, then the scan chains stitched by the
+# resulting positions
+source [file join [file dirname [info script]] lane_place.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]

@@ -9,9 +9,10 @@ PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 
 export NUM_CORES = 6
 
-# Core size: 52% utilization by the cells of the first scan netlist and the SRAMs (2.00 mm2)
-export CORE_WIDTH  = 2481.12
-export CORE_HEIGHT = 1549.80
+# Core size, set at RTL freeze: 52% utilization by the cells of the scan netlist at four correlator
+# shifts (1.060 mm2) and the SRAMs (0.656 mm2), 3.30 mm2 at 1.6:1, on the site grid (0.48 x 3.78 um)
+export CORE_WIDTH  = 2297.76
+export CORE_HEIGHT = 1436.40
 export DIE_MARGIN  = 10.08
 
 export DIE_AREA  = 0 0 $(shell echo "$(CORE_WIDTH) $(CORE_HEIGHT) $(DIE_MARGIN)" | awk '{printf "%.2f %.2f", $$1 + 2 * $$3, $$2 + 2 * $$3}')

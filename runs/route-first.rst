@@ -24,5 +24,20 @@ The stage then runs ``check_antennas``, which had not finished after 35 minutes,
 written and nothing after it (fill, final report, GDS, sign-off) ran in this session. The same check is
 likely what held the antenna repair of the earlier global route.
 
-Diagnosis still open: why the antenna checker takes this long here. The first suspects are the largest
-nets (scan_en and the resets reach all 8,800 flops).
+The stage did end after the session had stopped: 48.6 minutes in all, of which about 33 in
+``check_antennas``, which then reported::
+
+    [INFO ANT-0002] Found 141 net violations.
+    [INFO ANT-0001] Found 153 pin violations.
+    5_2_route                       2918           5146 987c009506e501702653
+
+Diagnosis: the flow read func.sdc, whose case analysis holds scan_en at 0. The resizer does not buffer a
+constant net, so scan_en reached the SCE pins of all scan flops as one net of 8,806 pins. A probe that ran
+``check_antennas -net scan_en`` alone on this database (one thread) had not finished when its 15-minute
+time-out stopped it; the largest other signal nets have 14 pins. The same net failed sign-off's slew
+limit by a factor of about 400 (run signoff-first).
+
+Fix (commit 34b24d2): the flow reads constraints/flow.sdc, which is func.sdc with scan_en and scan_mode
+left free and bounded by the shift mode's budget. In the next run (route-second) repair_design buffered
+scan_en, and the global route's antenna repair took seconds (142 violations, 68 jumpers, 109 diodes, 0
+left).

@@ -33,10 +33,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement; scan_en and scan_mode are 0 in functional use"
 
-[[timing.macro_pin]]
-name = ["*/u_macro/A_DOUT*"]
-reason = "the SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a library whose unit is pF (0.064 fF), below any input pin; the outputs are held to the SDC's limits instead"
-
 # Clock-domain crossings (doc/interface.rst, Clocks and resets; doc/plan.rst, Clocking)
 
 [[crossing]]

@@ -50,6 +50,10 @@ proc net_keys { } {
 
 eco_report "start"
 
+# Lane input delays matched first, so that the later hold repair sees them (lane_match.tcl)
+source [file join [file dirname [info script]] lane_match.tcl]
+lane_match
+
 set before [net_keys]
 remove_fillers
 global_route -start_incremental

@@ -101,7 +101,7 @@ ECO_SPEF_DIR = build/signoff/eco_parasitics/parasitics
 eco-parasitics: gds
 	mkdir -p build/signoff
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) -D flow=$(FLOW_WORK_HOME) -D variant=base --only parasitics \
-	  --out build/signoff/eco_parasitics 2>&1 | tee build/signoff/eco_parasitics.log
+	  --out build/signoff/eco_parasitics 2>&1 | tee build/signoff/eco_parasitics.log || true
 	test -f $(ECO_SPEF_DIR)/slow_1p08V_125C.spef && test -f $(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
 
 eco: eco-parasitics

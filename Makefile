@@ -35,5 +35,4 @@ include flow/flow.mk
 include tests/scan_flush/scan_flush.mk
 include tests/four_state/four_state.mk
 include flow/clock_tables.mk
-include tests/tm2_spacing/tm2_spacing.mk
 include signoff.mk

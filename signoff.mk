@@ -1,6 +1,10 @@
 # Sign-off from a clean checkout: the flow to GDS and its ECO stage, the sign-off command, then the project's own checks that
 # stand beside it (included by the top Makefile). Every own check runs whatever the others give, and the
 # target fails if any of them, or the command, fails.
+#
+# Not built as own checks, because the command measures them: the TopMetal2 spacing rule TM2.bR (its drc
+# runs the kit's deck with the recommended rules; the log shows 'Executing rule TM2.bR') and clock-pin slew
+# (its clocks check). The SDC sets no clock slew limit of its own.
 
 SIGNOFF_OUT   ?= build/signoff/beam_searcher
 SIGNOFF_SPEF   = $(SIGNOFF_OUT)/parasitics
@@ -8,7 +12,7 @@ FINAL_RESULTS  = $(ECO_RESULTS)
 FINAL_ODB      = $(FINAL_RESULTS)/6_final.odb
 
 OWN_CHECKS = clock-tables-final clock-tables-fails utilization utilization-fails floorplan-check-fails \
-  four-state-final tm2-spacing-final tm2-spacing-fails scan-flush-final scan-flush-fails
+  four-state-final scan-flush-final scan-flush-fails
 
 .PHONY: signoff signoff-command signoff-own $(OWN_CHECKS)
 
@@ -57,6 +61,3 @@ four-state-final:
 
 scan-flush-final:
 	$(MAKE) --no-print-directory scan-flush SCAN_DB=$(FINAL_ODB)
-
-tm2-spacing-final:
-	$(MAKE) --no-print-directory tm2-spacing TM2_GDS=$(FINAL_RESULTS)/6_final.gds

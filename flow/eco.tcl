@@ -58,7 +58,45 @@ set before [net_keys]
 remove_fillers
 global_route -start_incremental
 
-# Electrical limits first (slew, capacitance, fanout), then setup, then hold at both corners
+# Long nets that the detailed router detoured: each net whose driver misses the slew or capacitance
+# limit with the extracted load gets a strong buffer beside its driver, which then drives the route
+# (the resizer cannot rebuffer them without estimates of the new nets). Then the electrical limits
+# (slew, capacitance, fanout), setup, and hold at both corners.
+proc buffer_overloaded_drivers { } {
+  set buffer [lindex [get_lib_cells */sg13g2_buf_8] 0]
+  utl::redirectStringBegin
+  report_check_types -max_slew -max_capacitance -violators -no_line_splits
+  set report [utl::redirectStringEnd]
+  set done {}
+  foreach line [split $report "\n"] {
+    if { ![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name] } {
+      continue
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if { [llength $pin] != 1 } {
+      utl::warn FLW 9503 "ECO: pin $name of the limit report not found."
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    if { $net eq "" || [lsearch -exact $done [get_full_name $net]] >= 0 } {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if { [llength $driver] != 1 } {
+      continue
+    }
+    lappend done [get_full_name $net]
+    set inst [[sta::sta_to_db_pin $driver] getInst]
+    lassign [$inst getLocation] x y
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $buffer -net $net -location [list [expr { double($x) / $units }] [expr { double($y) / $units }]] \
+      -buffer_name "eco_drive_[llength $done]" -net_name "eco_drive_[llength $done]_net"
+  }
+  utl::info FLW 9502 "ECO: strong buffers beside the drivers of [llength $done] overloaded nets."
+}
+buffer_overloaded_drivers
+eco_report "after buffering"
+
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
@@ -85,6 +123,12 @@ global_connect
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
 log_cmd detailed_route {*}$route_args
+
+# Rerouted nets can break the antenna rule again: repair and route again, as the route stage does
+for {set round 0} {$round < 5 && [check_antennas] > 0} {incr round} {
+  repair_antennas
+  log_cmd detailed_route {*}$route_args
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -54,6 +54,10 @@ eco_report "start"
 source [file join [file dirname [info script]] lane_match.tcl]
 lane_match
 
+# Gated clock subtrees that arrive early get buffers in front of their clock gates (gate_balance.tcl)
+source [file join [file dirname [info script]] gate_balance.tcl]
+gate_balance
+
 set before [net_keys]
 remove_fillers
 global_route -start_incremental
@@ -73,6 +77,10 @@ proc buffer_overloaded_drivers { } {
       continue
     }
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if { [llength $pin] != 1 } {
+      # A macro's bus pin keeps its brackets unescaped
+      set pin [get_pins -quiet $name]
+    }
     if { [llength $pin] != 1 } {
       utl::warn FLW 9503 "ECO: pin $name of the limit report not found."
       continue
@@ -95,6 +103,47 @@ proc buffer_overloaded_drivers { } {
   utl::info FLW 9502 "ECO: strong buffers beside the drivers of [llength $done] overloaded nets."
 }
 buffer_overloaded_drivers
+
+# Nets over the kit's fanout limit of 8, clock nets too (the tree builder left a root buffer with 16
+# loads on ctrl_clk in run signoff-second): the loads, in order of x, get one buffer for each group of 8
+proc split_fanout { } {
+  utl::redirectStringBegin
+  report_check_types -max_fanout -violators -no_line_splits
+  set report [utl::redirectStringEnd]
+  set split 0
+  foreach line [split $report "\n"] {
+    if { ![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name] } {
+      continue
+    }
+    set driver [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if { [llength $driver] != 1 } {
+      utl::warn FLW 9504 "ECO: pin $name of the fanout report not found."
+      continue
+    }
+    set net [get_nets -of_objects $driver]
+    set cell [expr { [[sta::sta_to_db_net $net] getSigType] eq "CLOCK" ? "sg13g2_buf_8" : "sg13g2_buf_4" }]
+    set buffer [lindex [get_lib_cells */$cell] 0]
+    set loads {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] ok x y
+      lappend loads [list $x $load]
+    }
+    set loads [lsort -integer -index 0 $loads]
+    for {set i 0} {$i < [llength $loads]} {incr i 8} {
+      set group {}
+      foreach entry [lrange $loads $i [expr { $i + 7 }]] {
+        lappend group [lindex $entry 1]
+      }
+      set buffer_name "eco_fanout_[incr ::eco_fanout_count]"
+      insert_buffer -buffer_cell $buffer -net $net -load_pins $group \
+        -buffer_name $buffer_name -net_name ${buffer_name}_net
+    }
+    incr split
+  }
+  utl::info FLW 9505 "ECO: $split nets over the fanout limit split into groups of 8."
+}
+set ::eco_fanout_count 0
+split_fanout
 eco_report "after buffering"
 
 repair_design_helper

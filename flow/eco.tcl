@@ -147,6 +147,9 @@ split_fanout
 eco_report "after buffering"
 
 repair_design_helper
+# Nets that the repair changes are timed without wires until they are routed again, so setup is repaired
+# with a margin of 0.3 ns (run signoff-second: the ECO's own figure was met, sign-off's -0.42 ns)
+set ::env(SETUP_SLACK_MARGIN) 0.3
 repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement

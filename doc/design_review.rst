@@ -29,12 +29,12 @@ flow runs by their record in runs/.
      - The correlator does not fit its band and the cells are undercounted
      - high
      - Cells estimated again, band heights follow measured cell area
-     - first synthesis by unit (run record synthesis-s8) and placement (run record placement-s4); the cells came to twice the estimate, and the core was enlarged. Density by band was not measured
+     - first synthesis by unit (run record synthesis-s8) and placement (run record placement-s4); the cells came to twice the estimate. At RTL freeze the core was sized from the measured cells (run route-freeze: the floorplan check measures 52.1%, the routed design 58%). Density by band was not measured
    * - R4
      - One 60 um gap cannot carry the sample and weight bits across rows P and W low
      - medium
      - A 140 um gap, in line through all four rows
-     - global route of the placement: no overflow, 135 nets in the gap (run record global-route-probe)
+     - global route of the placement: no overflow, 135 nets in the gap (run record global-route-probe); global and detailed routes of runs route-second and route-freeze without overflow or router violations. Some nets of the weight bus still detour east of the macro rows (run signoff-first)
    * - R5
      - The first slot after power-up adapts random weights, and a clear that yields to LMS is undone by a write-back
      - high
@@ -69,12 +69,12 @@ flow runs by their record in runs/.
      - The lane capture window leaves out the 5% derate
      - medium
      - Window stated with the derate
-     - per-lane table from extracted parasitics and sign-off timing of the lane inputs; neither has run yet, since the design is not routed
+     - per-lane table from sign-off's extracted parasitics at both corners, with the derate in the window terms (runs route-second and signoff-freeze), and sign-off timing of the lane inputs (runs signoff-second and signoff-freeze)
    * - R12
      - ``set_max_delay -datapath_only`` stops the sign-off timer
      - medium
      - ``-ignore_clock_latency`` with ``set_false_path -hold``
-     - ``signoff run --early`` in CI (sdc, constrained, exceptions pass)
+     - ``signoff run --early`` in CI (sdc, constrained, exceptions pass), and the full sign-off runs signoff-second and signoff-freeze on routed layouts (sdc, constrained, exceptions pass)
 
 Second reading
 --------------
@@ -115,4 +115,4 @@ as it stood and is fixed there.
      - The channel through the macro rows needs 320 wires against about 250 tracks
      - medium
      - The profile unit and the streamer read the weights over one 48-bit bus, one SRAM per cycle
-     - global route of the placement: no overflow, 135 nets in the gap (run record global-route-probe)
+     - global route of the placement: no overflow, 135 nets in the gap (run record global-route-probe); global and detailed routes of runs route-second and route-freeze without overflow or router violations. Some nets of the weight bus still detour east of the macro rows (run signoff-first)

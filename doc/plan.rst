@@ -178,10 +178,11 @@ The outline is a rectangle of about 1.6:1, long side south, sized at 52% startin
 cells and macros over the core). The eight macros cover 0.656 mm2 (four of 784.48 x 118.78 um and four of
 596.48 x 118.78 um). The first estimate of the cells is 0.80 mm2, which gives a core of
 (0.656 + 0.80) / 0.52 = 2.80 mm2, that is about 2,120 x 1,325 um. The first synthesis measured far more
-(see Size), so the core is now 2,481 x 1,550 um (3.85 mm2), sized from the first scan netlist at eight
+(see Size), so the core was first 2,481 x 1,550 um (3.85 mm2), sized from the first scan netlist at eight
 shifts. At four shifts the scan netlist has 1.060 mm2 of cells, and 52% starting utilization gives
-(0.656 + 1.060) / 0.52 = 3.30 mm2, that is 2,298 x 1,436 um at 1.6:1. The outline is set at RTL freeze from
-the cell area measured then; until then the placed design runs at about 46%.
+(0.656 + 1.060) / 0.52 = 3.30 mm2, that is 2,298 x 1,436 um at 1.6:1. At RTL freeze (see RTL freeze) the
+core was set to that: 2,297.76 x 1,436.40 um on the site grid (0.48 x 3.78 um), 3.3005 mm2, with a
+margin of 10.08 um all round, so the die is 2,317.92 x 1,456.56 um. The floorplan check measures 52.1% on it (run route-freeze).
 
 ==================== ========= ========================================================================
 Band, south to north Height    Contents
@@ -226,8 +227,29 @@ most 3% on each rail.
 Clock trees
 ~~~~~~~~~~~
 
-Each lane clock runs as a balanced trunk along the lane strip from its west pin to the capture flops. The
-core clock enters from the north. The kit's fanout limit of 8 holds on the trees too.
+Each lane's 21 capture flops stand on the lane strip, each in the first rows above its pin, placed there
+after global placement; the lane clock enters at the strip's west end. The trees are the flow's tree
+builder's, not hand-built trunks: with the capture flops at their pins it met the lane budgets of capture
+skew and insertion delay in every run since, and the 0.6 ns budget on D - L is then kept by matched delays
+(below). The core clock enters from the north. The SRAM clock pins are taken off the core clock before
+the tree is built and each is then driven by its own buffer on the input net of the nearest leaf
+buffer, so that the SRAMs are clocked with the registers around them rather than after all of them. The
+kit's fanout limit of 8 holds on the trees too.
+
+After routing, an ECO stage works with the parasitics that sign-off extracts from the routed layout. It
+matches the lane input delays (each bit whose setup slack exceeds its lane's least by more than 0.2 ns gets
+delay gates in front of its capture flop), brings the registers behind the clock gates that arrive early
+in line with the rest of the core clock (buffers in front of the gate's clock input), buffers nets that
+the router detoured, splits nets over the fanout limit, repairs setup and hold, and routes the changed
+nets again.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands since commit cd6f5d7: the runs after it (route, sign-off and ECO) called for
+no RTL change, only for flow, constraint and floorplan changes. The core outline above was set from the
+cell area at that point. A later RTL change needs a reason from a report, a review or a failing test, and
+is recorded with it.
 
 Test
 ----

@@ -15,7 +15,16 @@ global-route-probe       cd6f5d7  global route  not timed    not timed     not t
 cts-first                0a78449  clock tree    +0.002       0.0           +0.050     not run   not run      see record
 global-route-first       0a78449  global route  +0.004       0.0           -0.140     0         not run      see record
 route-first              0a78449  detailed rt.  not timed    not timed     -0.140     0         0 (router)   see record
+signoff-first            0a78449  sign-off      -2.346       -115.4        -0.291     0         see record   1.253 (routed, 50%)
+route-second             34b24d2  detailed rt.  -1.527 (1)   -51.4 (1)     -0.092 (1) 0         0 (router)   1.257 (routed, 50%)
+signoff-second           34b24d2  sign-off      -0.420       -2.548        met        0         see record   see record
+route-freeze             5f9e9d4  detailed rt.  -1.309 (1)   -72.3 (1)     +0.001 (1) 0         0 (router)   1.252 (routed, 58%)
+eco-freeze               38e6533  ECO           see record   see record    see record 0         see record   see record
+signoff-freeze           38e6533  sign-off      see record   see record    see record 0         see record   see record
 ======================== ======== ============= ============ ============= ========== ========= ============ ===========================
+
+(1) With the parasitics that sign-off extracted from the routed layout, read by the ECO stage before it
+changed anything. Global route figures are in the records.
 
 Records:
 
@@ -28,3 +37,9 @@ Records:
 - cts-first.rst: the first clock tree, its latency and skew.
 - clock-tables-cts-first.rst: per-lane and core clock tables of the first tree, estimated wires.
 - global-route-first.rst: the first global route after the tree, and the antenna repair that did not finish.
+- signoff-first.rst: finish of the first route and the first full sign-off run on it.
+- route-second.rst: the second route (test pins buffered, SRAM clocks on the register tree, lane flops at
+  their pins) and its first ECO.
+- signoff-second.rst: the full sign-off run on that layout.
+- route-freeze.rst: the route at the frozen outline, its ECO and the full sign-off run on it, with the
+  layout picture (layout-freeze.png).

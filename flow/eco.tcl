@@ -11,6 +11,7 @@
 # Output: RESULTS_DIR/6_1_fill.odb and 6_1_fill.sdc, which the flow's final report and GDS stages take.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] setup.tcl]
 load_design eco_start.odb eco_start.sdc
 set_propagated_clock [all_clocks]
 
@@ -43,12 +44,20 @@ proc net_keys { } {
       lappend key [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] \
         [$inst getLocation] [$inst getOrient]]
     }
+    foreach bterm [$net getBTerms] {
+      lappend key [list port [$bterm getName]]
+    }
     dict set keys [$net getName] [lsort $key]
   }
   return $keys
 }
 
 eco_report "start"
+
+# Every change from here on is tracked: connections and places before, incremental global routing
+set before [net_keys]
+remove_fillers
+global_route -start_incremental
 
 # Lane input delays matched first, so that the later hold repair sees them (lane_match.tcl)
 source [file join [file dirname [info script]] lane_match.tcl]
@@ -58,9 +67,6 @@ lane_match
 source [file join [file dirname [info script]] gate_balance.tcl]
 gate_balance
 
-set before [net_keys]
-remove_fillers
-global_route -start_incremental
 
 # Long nets that the detailed router detoured: each net whose driver misses the slew or capacitance
 # limit with the extracted load gets a strong buffer beside its driver, which then drives the route
@@ -94,8 +100,8 @@ proc buffer_overloaded_drivers { } {
       continue
     }
     lappend done [get_full_name $net]
-    set inst [[sta::sta_to_db_pin $driver] getInst]
-    lassign [$inst getLocation] x y
+    # Beside the driver's pin: a macro's origin can be hundreds of um away from its pins
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok x y
     set units [[ord::get_db_block] getDbUnitsPerMicron]
     insert_buffer -buffer_cell $buffer -net $net -location [list [expr { double($x) / $units }] [expr { double($y) / $units }]] \
       -buffer_name "eco_drive_[llength $done]" -net_name "eco_drive_[llength $done]_net"
@@ -144,6 +150,54 @@ proc split_fanout { } {
 }
 set ::eco_fanout_count 0
 split_fanout
+
+# Every signal port gets a buffer of its own. The scan ports are joined to their chains after the flow
+# has buffered the ports, so they met flops and gates directly (run signoff-freeze: 23 ports).
+proc buffer_ports_left { } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  lassign [core_box_um] core_x0 core_y0 core_x1 core_y1
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set unbuffered 0
+    foreach iterm [$net getITerms] {
+      set name [[[$iterm getInst] getMaster] getName]
+      if { ![string match sg13g2_buf_* $name] && ![string match sg13g2_antenna* $name] } {
+        set unbuffered 1
+      }
+    }
+    if { !$unbuffered } {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $master "eco_port_[incr added]"]
+    set inner [odb::dbNet_create $block "eco_port_${added}_net"]
+    if { [$bterm getIoType] eq "INPUT" } {
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $inner
+    } else {
+      $bterm disconnect
+      $bterm connect $inner
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $inner
+    }
+    # Inside the core, in front of the pin
+    set box [$bterm getBBox]
+    set x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [dbu $core_x0]), [dbu $core_x1] - [$master getWidth]) }]
+    set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [dbu $core_y0]), [dbu $core_y1] - [$master getHeight]) }]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  utl::info FLW 9506 "ECO: buffers on $added ports that met logic directly."
+}
+buffer_ports_left
 eco_report "after buffering"
 
 repair_design_helper

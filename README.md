@@ -7,63 +7,92 @@ eight antenna weights of each of 16 users by LMS, keeps a leaky power profile of
 and sends weights and profiles on a 32-bit AXI4-Stream. It is hardened flat in IHP SG13G2 with eight SRAMs,
 a 138.24 MHz core, two asynchronous 122.88 MHz lanes, a 50 MHz control port and a 25 MHz scan shift mode.
 
-![Placement, cells coloured by unit](runs/placement.png)
+![Final layout, cells coloured by unit](runs/layout-freeze.png)
 
-The placement above (run placement-s4-repaired) shows the correlator in blue, the profile unit in green,
+The picture above shows the cells of the final layout (run route-freeze after its ECO, drawn by
+flow/save_image.py from the final DEF, wires left out): the correlator in blue, the profile unit in green,
 the LMS engine in red, the lanes in purple, the streamer in orange and the control logic in dark grey, with
-the eight SRAMs in yellow.
+the eight SRAMs in yellow. runs/placement.png shows the first placement.
 
-The specification is in doc/: the plan (architecture, floorplan and clocking) and the interface (ports,
-registers, packets and number formats). The design review table keeps the review findings and what covers
-each. runs/ holds the run table and a record of each run that decided something.
+The specification is in doc/: the plan (architecture, floorplan, clocking and the RTL freeze) and the
+interface (ports, registers, packets and number formats). The design review table keeps the review
+findings and what covers each. runs/ holds the run table and a record of each run that decided something.
 
 ## Status
 
-The figures below come from commits cd6f5d7 and 0a78449 and the runs named beside them (runs/ has a
-record of each). The design is not signed off. It has been placed, given a first stock clock tree and
-routed globally without overflow; detailed routing converged with no router violations, but the route
-stage's antenna check did not finish, so no routed database, GDS or full `signoff run` exists yet.
+The design is not signed off. The figures below come from commit 38e6533 (flow, constraints and ECO
+stage) and the runs named beside them; runs/ has a record of each. The last full `signoff run` is
+signoff-freeze, on the routed, filled GDS of run route-freeze after its ECO: every check but drc had ended when this was written, with slack, electrical, clocks and rtl failing
+(all four pending); drc was still running.
+
+The RTL is frozen (doc/plan.rst, RTL freeze): rtl/ is unchanged since commit cd6f5d7, and the outline was
+set from its cell area: core 2,297.76 x 1,436.40 um, die 2,317.92 x 1,456.56 um, 52% starting
+utilization at 1.6:1.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Adaptation cycles (carrier-slot less correlation, 16 users, 4 passes) | at most 34,000 | 32,841 | bench workload |
 | Slot cycles (both carriers between midambles) | at most 79,488 | 73,859 | bench workload |
 | Correlation cycles | 16,384 / S | 4,096 at S = 4 | bench workload |
-| Core clock, slow corner, placed (estimated wires, ideal clock) | 7.2338 ns, WNS within -0.36 ns | WNS -0.064 ns, TNS -0.56 ns | placement-s4-repaired |
-| Lane and control clocks, placed | 8.138 ns, 20 ns | met | placement-s4-repaired |
+| Setup, slow corner, extracted | no negative slack | -0.746 ns on 4 of 18,393 endpoints (TNS -1.372 ns); func and shift | signoff-freeze |
+| Hold, every corner, extracted | no negative slack | met | signoff-freeze |
 | Cells at synthesis | about 31,000 planned, 62,000 ceiling | 64,735 (61,068 without buffers) at S = 4 | synthesis after synthesis-s8 |
 | Macro area | at least 656,000 um2 | 656,124 um2 (eight macros' LEF sizes) | floorplan |
-| Utilization | 52% at the start | 45% at floorplan, 46.3% placed (core sized from the S = 8 netlist) | placement-s4-repaired |
-| Scan chains | at most 500 flops, one clock each | 20 chains, at most 489 | placement-s4-repaired |
-| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5; no overflow at global route; detailed route 0 router violations | global-route-first, route-first |
-| Lane capture skew, insertion, data-to-clock spread (slow, estimated wires) | 0.5, 2.7, 0.6 ns | lane 0: 0.03, 0.96, 0.59; lane 1: 0.36, 1.70, 0.96 (fails) | clock-tables-cts-first |
-| Core clock insertion and skew (slow, estimated wires) | 2.7, 0.6 ns | 2.97, 0.62 (both fail; SRAMs clocked last) | clock-tables-cts-first |
-| Setup and hold at slow and fast corners, extracted | no negative slack | not run | none |
-| Static IR drop | 3% per rail | not run | none |
-| DRC and LVS | clean | not run | none |
+| Utilization | 52% at the start | 52.1% at floorplan, 58% routed | route-freeze |
+| Scan chains | at most 500 flops, one clock each | 20 chains, at most 489; every chain of the final netlist flushed at 25 MHz | signoff-own on route-freeze |
+| Routing | Metal1 to Metal5, no overflow | 0 overflow at global route, 0 router violations, 0 antenna violations | route-freeze, signoff-freeze |
+| Lane capture skew, insertion, D - L spread, slow / fast, extracted | 0.5, 2.7, 0.6 ns | lane 0: 0.048 / 0.025, 0.798 / 0.336, 0.083 / 0.028; lane 1: 0.108 / 0.054, 0.919 / 0.395, 0.150 / 0.058 | signoff-own on route-freeze |
+| Core clock insertion and skew, slow / fast, extracted | 2.7, 0.6 ns | 2.423 / 1.116, 0.564 / 0.321 | signoff-own on route-freeze |
+| Static IR drop | 3% per rail | VDD 0.07%, VSS 0.11% | signoff-freeze |
+| DRC | clean | still running at this commit | signoff-freeze |
+| LVS | clean | passes | signoff-freeze |
 
-Closed: the specification and review table, the reference model, the RTL of every unit, the top-level
-bench (12 runs pass from random start states) and the correlator unit bench, mutation testing (27 of 30
-and 18 of 20 caught), line and branch coverage of at least 90%, the mode constraints (`signoff run
---early` passes sdc, constrained and exceptions), and placement on the banded floorplan within 5% of the
-core period.
+Closed: the specification and review table, the reference model, the RTL of every unit (frozen), the
+top-level bench (12 runs pass from random start states, and on the final netlist in sign-off's gatesim),
+the correlator unit bench, mutation testing, line and branch coverage of at least 90% (in CI), the mode
+constraints and the crossings (sdc, constrained, exceptions and crossings pass on the final layout), the
+flow to GDS with scan chains stitched by placement, the clock trees within their budgets with sign-off's
+extracted parasitics (own tables), routing without overflow, router or antenna violations, the grid, IR
+drop, LVS, equivalence of the final netlist with the synthesized one, and the own checks of `make signoff`.
 
-Open: the cell count is about twice the plan's estimate; a clock tree that meets its budgets (the first
-stock tree clocks the SRAMs last, at 2.97 ns, and lane 1's bits spread by 0.96 ns); a route stage that
-completes (its antenna check did not end) and the GDS; the full sign-off run and the project's
-own checks that need a layout (per-lane table, core clock table, TopMetal2 spacing); the scan flush and
-the four-state simulation pass, but not yet on a final netlist; the RTL is not frozen. signoff/pending lists each open item.
+Open (signoff/pending lists each with its figure): setup at the slow corner by -0.746 ns on 4 endpoints
+(an SRAM output path that the ECO made worse by placing its buffer at the SRAM's origin; the ECO script is
+fixed since, but that fix has not been through a full sign-off run); 11 slew and 4 capacitance misses and
+23 scan ports without their own buffer (electrical); clock-pin slew at the typical corner on 3 pins
+(clocks); the rtl check, which finds 3,815 registers whose next state it cannot match to the RTL while the
+final netlist is equivalent to the synthesized netlist and passes every bench run, cause not found;
+and the drc check, which had not ended at this commit.
 
-Known weaknesses: the streamer is placed mid-way up the east side rather than beside the stream pins, and
-the LMS band spreads into the east column. Five mutants survive (run record mutants): an SRAM enable stuck at
-1 that only adds idle reads, three registers whose reset no output depends on, and a lane FIFO full flag
-whose overwritten words arrive while the lane is already unaligned.
+Known weaknesses: the LMS engine spills out of its band through the channel into the correlator band;
+some nets of the weight read bus detour east of the macro rows, about 1 mm longer than direct; the lane
+clocks are built by the flow's tree builder over flops placed at their pins, not hand-built trunks; the
+gated clock subtrees and the lane delays are balanced by the ECO stage after routing, not by the tree
+builder; the smaller core at freeze did not shorten the wiring (run route-freeze); five mutants survive
+(run record mutants); the control port has 77 core-side flops without reset; the placement timing report
+written inside `make place` stopped after its header in two runs (run route-second).
+
+## Own checks beside the command
+
+`make signoff` builds everything from a clean checkout to GDS, runs the ECO stage (`make eco`: sign-off's
+extraction of the routed layout, then flow/eco.tcl), runs `signoff run` on the result and then the
+project's own checks, each of which is also seen to fail once on a bad input:
+
+- per-lane and core clock tables from sign-off's extracted parasitics at both corners (flow/clock_tables.tcl;
+  fails with a lane skew budget of 0 and on a database without a clock tree);
+- utilization at the floorplan (flow/check_floorplan.tcl; fails against a 70% target), and the floorplan
+  check on a database with one SRAM turned;
+- a four-state Icarus simulation of the final netlist in which no output is unknown after reset;
+- the scan shift flush of every chain of the final netlist at 25 MHz (fails on a copy with a broken chain).
+
+Not built as own checks, because the command measures them: the TopMetal2 spacing rule TM2.bR (sign-off's
+drc runs the kit's deck with its recommended rules and logs 'Executing rule TM2.bR') and clock-pin slew
+(its clocks check). The SDC sets no clock slew limit of its own.
 
 ## Tools
 
 The project needs these tools on PATH: the `signoff` command (the project's sign-off; only its verdict
 SIGNOFF PASS counts as signed off), OpenROAD and OpenROAD-flow-scripts ($FLOW_HOME), Yosys with read_slang,
-Verilator, KLayout, Python 3.11 and GNU make, with the IHP SG13G2 kit in $PDK_ROOT.
+Verilator, Icarus Verilog 13, KLayout, Python 3.11 and GNU make, with the IHP SG13G2 kit in $PDK_ROOT.
 
 ## Test
 
@@ -78,4 +107,6 @@ with a broken chain (where it must fail), and a four-state Icarus simulation of 
 which no output may be unknown after reset.
 
 Other targets: `make bench` (the top-level bench alone), `make place` (the flow through detailed placement
-with timing report and picture), `make cts`, `make scan-flush SCAN_DB=...`, `make four-state`.
+with timing report and picture), `make cts`, `make route`, `make gds`, `make eco`, `make signoff` (see
+above; several hours on 8 cores, most of it in sign-off's DRC), `make clock-tables CLOCK_DB=...`,
+`make scan-flush SCAN_DB=...`, `make four-state`.

@@ -19,12 +19,14 @@ signoff-first            0a78449  sign-off      -2.346       -115.4        -0.29
 route-second             34b24d2  detailed rt.  -1.527 (1)   -51.4 (1)     -0.092 (1) 0         0 (router)   1.257 (routed, 50%)
 signoff-second           34b24d2  sign-off      -0.420       -2.548        met        0         see record   see record
 route-freeze             5f9e9d4  detailed rt.  -1.309 (1)   -72.3 (1)     +0.001 (1) 0         0 (router)   1.252 (routed, 58%)
-eco-freeze               38e6533  ECO           see record   see record    see record 0         see record   see record
-signoff-freeze           38e6533  sign-off      see record   see record    see record 0         see record   see record
+eco-freeze               38e6533  ECO           +0.035 (2)   0.0 (2)       +0.053 (2) 0         0 (router)   see record
+signoff-freeze           38e6533  sign-off      -0.746       -1.372        met        0         DRC_ROW      see record
 ======================== ======== ============= ============ ============= ========== ========= ============ ===========================
 
 (1) With the parasitics that sign-off extracted from the routed layout, read by the ECO stage before it
 changed anything. Global route figures are in the records.
+(2) The ECO stage's own reckoning, with the nets it changed timed without wires; sign-off's figure for the
+same layout is the next row.
 
 Records:
 

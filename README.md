@@ -20,8 +20,9 @@ findings and what covers each. runs/ holds the run table and a record of each ru
 
 ## Status
 
-The design is not signed off. The figures below come from commit 38e6533 (flow, constraints and ECO
-stage) and the runs named beside them; runs/ has a record of each. The last full `signoff run` is
+The design is not signed off. The figures below come from commit 38e6533 (its flow up to routing is that
+of commit 5f9e9d4, which ran the route; its ECO stage ran after it) and the runs named beside them; runs/
+has a record of each. The last full `signoff run` is
 signoff-freeze, on the routed, filled GDS of run route-freeze after its ECO: every check but drc had ended when this was written, with slack, electrical, clocks and rtl failing
 (all four pending); drc was still running.
 
@@ -60,7 +61,10 @@ Open (signoff/pending lists each with its figure): setup at the slow corner by -
 fixed since, but that fix has not been through a full sign-off run); 11 slew and 4 capacitance misses and
 23 scan ports without their own buffer (electrical); clock-pin slew at the typical corner on 3 pins
 (clocks); the rtl check, which finds 3,815 registers whose next state it cannot match to the RTL while the
-final netlist is equivalent to the synthesized netlist and passes every bench run, cause not found;
+final netlist is equivalent to the synthesized netlist and passes every bench run; the cause is not
+established (suspected: registers that synthesis merged because they are equal in every state reachable
+from reset, such as the FIFO pointers' top Gray and binary bits, which the check's random runs start
+apart);
 and the drc check, which had not ended at this commit.
 
 Known weaknesses: the LMS engine spills out of its band through the channel into the correlator band;

@@ -74,3 +74,37 @@ Own checks (``make signoff-own`` on this layout with this run's parasitics): clo
 0.150 ns at the slow corner; core insertion 2.423 ns, skew 0.564 ns); utilization at the floorplan 52.1%;
 four-state simulation of the final netlist 6 of 6; scan flush of the final netlist 20 of 20 chains; and
 each check's failing case failed as it must.
+
+Second ECO on the same route (eco2-freeze) and a partial sign-off run
+-----------------------------------------------------------------------
+
+flow/eco.tcl of commit 2ddf6c9 (strong buffers beside the driver's pin, buffers on ports that meet logic
+directly, every ECO change tracked for rerouting), 6 threads, from the same routed base and the same
+extraction, into the flow variant eco2::
+
+    [INFO FLW-9502] ECO: strong buffers beside the drivers of 85 overloaded nets.
+    [INFO FLW-9505] ECO: 12 nets over the fanout limit split into groups of 8.
+    [INFO FLW-9506] ECO: buffers on 72 ports that met logic directly.
+    [INFO RSZ-0051] Resized 98 instances: 98 up, 0 up match, 0 down, 0 VT
+    [INFO RSZ-0032] Inserted 13 hold buffers.
+    [INFO FLW-9501] ECO: 1384 nets changed and are routed again.
+    [INFO ANT-0002] Found 0 net violations.
+
+The 72 ports include the 42 lane inputs, whose first cells are delay gates (the port check counts buffers
+and antenna cells only), so each lane bit got one buffer more. Antenna repair took three rounds after the
+reroute (36, 3, 1, 0 violations).
+
+``signoff run ... -D flow=build/flow4 -D variant=eco2 --only slack,electrical,clocks,antenna``
+(SIGNOFF PARTIAL; no other check ran on this layout)::
+
+    PASS  antenna      1 of 1 items passed
+    fail setup/func/slow_1p08V_125C: -0.29106 ns (at least 0), u_lms/g_slice[1].u_slice/operand_a[12]$_DFF_PN0_/Q to
+      u_lms/g_slice[1].u_slice/partial_ii[29]$_DFF_PN0_/D; 4 of 18393 endpoints miss, by 0.5318 ns in all
+    fail slew/func/slow_1p08V_125C: 17 pins over; worst u_lms/g_slice[1].u_slice/partial_ii[29]$_DFF_PN0_/D 2.652 ns (at most 2.507)
+    fail capacitance/func/slow_1p08V_125C: 3 pins over; worst u_lms/g_slice[0].u_slice/fanout3137/X 370.5 fF (at most 300)
+    fail slew/func/typ_1p20V_25C: 286.43 ps (at most 150), u_weight_memory/u_weight1/rdata[27]$_DFFE_PN0P_/CLK; 2 of 8800 pins over
+    figures: period_ns=7.2338 setup_slack_ns=-0.29106 hold_slack_ns=0.034937
+
+Against signoff-freeze: setup from -0.746 to -0.291 ns (the SRAM read path is met), the port buffer item
+passes, hold stays met (+0.035 ns); slew misses rose from 11 to 17 pins, all in the LMS slices' multiplier
+logic. This layout has had no full sign-off run, so signoff-freeze stays the recorded full run.

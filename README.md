@@ -57,8 +57,10 @@ extracted parasitics (own tables), routing without overflow, router or antenna v
 drop, LVS, equivalence of the final netlist with the synthesized one, and the own checks of `make signoff`.
 
 Open (signoff/pending lists each with its figure): setup at the slow corner by -0.746 ns on 4 endpoints
-(an SRAM output path that the ECO made worse by placing its buffer at the SRAM's origin; the ECO script is
-fixed since, but that fix has not been through a full sign-off run); 11 slew and 4 capacitance misses and
+(an SRAM output path that the ECO made worse by placing its buffer at the SRAM's origin; with the ECO
+script fixed, a second ECO of the same route reached -0.291 ns on 4 endpoints, with hold met and the port
+buffers in place, in a partial sign-off run of slack, electrical, clocks and antenna only: run
+eco2-freeze, commit 2ddf6c9); 11 slew and 4 capacitance misses and
 23 scan ports without their own buffer (electrical); clock-pin slew at the typical corner on 3 pins
 (clocks); the rtl check, which finds 3,815 registers whose next state it cannot match to the RTL while the
 final netlist is equivalent to the synthesized netlist and passes every bench run; the cause is not
@@ -79,7 +81,9 @@ written inside `make place` stopped after its header in two runs (run route-seco
 
 `make signoff` builds everything from a clean checkout to GDS, runs the ECO stage (`make eco`: sign-off's
 extraction of the routed layout, then flow/eco.tcl), runs `signoff run` on the result and then the
-project's own checks, each of which is also seen to fail once on a bad input:
+project's own checks, each of which is also seen to fail once on a bad input. It has not been run in one
+piece from a clean checkout: its stages were run one at a time with the same commands (runs route-freeze
+and eco-freeze, and `make signoff-own` on that layout). The own checks are:
 
 - per-lane and core clock tables from sign-off's extracted parasitics at both corners (flow/clock_tables.tcl;
   fails with a lane skew budget of 0 and on a database without a clock tree);

@@ -64,9 +64,10 @@ eco2-freeze, commit 2ddf6c9); 11 slew and 4 capacitance misses and
 23 scan ports without their own buffer (electrical); clock-pin slew at the typical corner on 3 pins
 (clocks); the rtl check, which finds 3,815 registers whose next state it cannot match to the RTL while the
 final netlist is equivalent to the synthesized netlist and passes every bench run; the cause is not
-established (suspected: registers that synthesis merged because they are equal in every state reachable
-from reset, such as the FIFO pointers' top Gray and binary bits, which the check's random runs start
-apart);
+established. One case is confirmed in the final netlist: the synchronizer of each lane FIFO's Gray bit 3
+takes write_binary[3], with which synthesis merged write_gray[3]; the two are equal in every state reachable
+from reset but not from the random start states of the check's runs. Whether the other registers follow
+from such merges was not worked out;
 and the drc check, which had not ended at this commit.
 
 Known weaknesses: the LMS engine spills out of its band through the channel into the correlator band;

@@ -8,7 +8,7 @@ SIGNOFF_JOBS ?= 8
 .PHONY: test ci model cases-check signoff-ci early
 
 # Everything CI runs, in order
-ci: model cases-check correlator-bench signoff-ci ci-flow early floorplan-check-fails scan-flush scan-flush-fails four-state
+ci: model cases-check correlator-bench signoff-ci ci-flow early floorplan-check-fails scan-flush scan-flush-fails four-state four-state-fails
 	@echo "ci: all stages passed"
 
 test: ci

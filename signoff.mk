@@ -12,7 +12,7 @@ FINAL_RESULTS  = $(ECO_RESULTS)
 FINAL_ODB      = $(FINAL_RESULTS)/6_final.odb
 
 OWN_CHECKS = clock-tables-final clock-tables-fails utilization utilization-fails floorplan-check-fails \
-  four-state-final scan-flush-final scan-flush-fails
+  four-state-final four-state-fails scan-flush-final scan-flush-fails
 
 .PHONY: signoff signoff-command signoff-own $(OWN_CHECKS)
 

@@ -12,7 +12,7 @@ FOUR_STATE_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 # the version is checked before anything runs.
 FOUR_STATE_NOISE := ifnone with an edge-sensitive path is not supported
 
-.PHONY: four-state
+.PHONY: four-state four-state-fails
 
 four-state:
 	@test -n "$(PDK_ROOT)" || { echo "four-state: FAIL, PDK_ROOT is not set"; exit 1; }
@@ -48,3 +48,15 @@ four-state:
 	if [ -z "$$summary" ]; then echo "four-state: FAIL, simulation ended without a summary (status $$status)"; exit 1; fi; \
 	if [ $$status -ne 0 ] || ! echo "$$summary" | grep -q ' 0 failed$$'; then echo "four-state: FAIL"; exit 1; fi; \
 	echo "four-state: PASS"
+
+# The check must fail on a netlist whose ctrl_rdata[0] flop has lost its reset (tied inactive)
+four-state-fails:
+	@mkdir -p $(FOUR_STATE_BUILD)
+	sed "/ctrl_rdata.0.\$$_DFFE/,/);/s/RESET_B(\([^)]*\))/RESET_B(1'b1)/" $(FOUR_STATE_NETLIST) > $(FOUR_STATE_BUILD)/no_reset.v
+	@if cmp -s $(FOUR_STATE_NETLIST) $(FOUR_STATE_BUILD)/no_reset.v; then echo "four-state-fails: the reset was not cut"; exit 1; fi
+	@if $(MAKE) --no-print-directory four-state FOUR_STATE_NETLIST=$(FOUR_STATE_BUILD)/no_reset.v FOUR_STATE_BUILD=$(FOUR_STATE_BUILD)/bad \
+	    > $(FOUR_STATE_BUILD)/fails.log 2>&1; then \
+	  cat $(FOUR_STATE_BUILD)/fails.log; echo "four-state passed a netlist without the ctrl_rdata[0] reset"; exit 1; \
+	fi
+	@grep "^FAIL" $(FOUR_STATE_BUILD)/fails.log
+	@echo "four-state failed on the netlist without the ctrl_rdata[0] reset, as it must"

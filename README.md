@@ -90,7 +90,8 @@ and eco-freeze, and `make signoff-own` on that layout). The own checks are:
   fails with a lane skew budget of 0 and on a database without a clock tree);
 - utilization at the floorplan (flow/check_floorplan.tcl; fails against a 70% target), and the floorplan
   check on a database with one SRAM turned;
-- a four-state Icarus simulation of the final netlist in which no output is unknown after reset;
+- a four-state Icarus simulation of the final netlist in which no output is unknown after reset (fails on
+  a netlist whose ctrl_rdata[0] flop has lost its reset);
 - the scan shift flush of every chain of the final netlist at 25 MHz (fails on a copy with a broken chain).
 
 Not built as own checks, because the command measures them: the TopMetal2 spacing rule TM2.bR (sign-off's
@@ -113,7 +114,7 @@ lock, design, bench, coverage and mutation checks, the flow through detailed pla
 floorplan checks, `signoff run --early` on the placed database, the floorplan check on a database with one
 SRAM turned (where it must fail), the scan shift flush of every chain of the placed netlist and of a copy
 with a broken chain (where it must fail), and a four-state Icarus simulation of the synthesized netlist in
-which no output may be unknown after reset.
+which no output may be unknown after reset, and of a copy with one reset cut (where it must fail).
 
 Other targets: `make bench` (the top-level bench alone), `make place` (the flow through detailed placement
 with timing report and picture), `make cts`, `make route`, `make gds`, `make eco`, `make signoff` (see

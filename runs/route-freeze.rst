@@ -108,3 +108,15 @@ reroute (36, 3, 1, 0 violations).
 Against signoff-freeze: setup from -0.746 to -0.291 ns (the SRAM read path is met), the port buffer item
 passes, hold stays met (+0.035 ns); slew misses rose from 11 to 17 pins, all in the LMS slices' multiplier
 logic. This layout has had no full sign-off run, so signoff-freeze stays the recorded full run.
+
+DRC of signoff-freeze
+---------------------
+
+The front-end, well and back-end decks and four of the six extra decks ended with the layout's only
+findings so far in the back-end deck: four TV1.b (TopVia1 spacing) at x = 255.4 um, y = 1,024.6 and
+1,054.8 um (row W low) and 1,387.5 and 1,417.7 um (row W high). Diagnosis from the final database: there
+the core grid's Metal1 rail ends beside the SRAM grid's Metal5 strap, and both drop a TopVia1 array onto
+the same TopMetal1 strap (VSS, x = 254.88 to 258.88 um): the rail's via stack (via5_6_1440_440, y =
+1,053.99 to 1,055.25 um) overlaps the strap's array (via5_6_4000_2000, y = 1,054.12 to 1,056.12 um). The
+same four, at the matching places of the larger core, appeared in runs signoff-first and signoff-second. Not fixed: it needs a change to
+flow/pdn.tcl (keeping the core grid's stacks off the SRAM grid's straps) and a new run from the floorplan.

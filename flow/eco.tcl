@@ -175,18 +175,19 @@ proc buffer_ports_left { } {
     }
     set buffer [odb::dbInst_create $block $master "eco_port_[incr added]"]
     set inner [odb::dbNet_create $block "eco_port_${added}_net"]
+    # The port keeps its net and that net's name, which the netlist gives the port; the cells move to the
+    # new net. (Moving an output port to the new net instead left the old net named like the port, and
+    # the written netlist joined the two: loops and fighting drivers in run eco2-freeze.)
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
     if { [$bterm getIoType] eq "INPUT" } {
-      foreach iterm [$net getITerms] {
-        $iterm disconnect
-        $iterm connect $inner
-      }
       [$buffer findITerm A] connect $net
       [$buffer findITerm X] connect $inner
     } else {
-      $bterm disconnect
-      $bterm connect $inner
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $inner
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm X] connect $net
     }
     # Inside the core, in front of the pin
     set box [$bterm getBBox]

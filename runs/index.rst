@@ -20,14 +20,16 @@ route-second             34b24d2  detailed rt.  -1.527 (1)   -51.4 (1)     -0.09
 signoff-second           34b24d2  sign-off      -0.420       -2.548        met        0         see record   see record
 route-freeze             5f9e9d4  detailed rt.  -1.309 (1)   -72.3 (1)     +0.001 (1) 0         0 (router)   1.252 (routed, 58%)
 eco-freeze               38e6533  ECO           +0.035 (2)   0.0 (2)       +0.053 (2) 0         0 (router)   see record
-signoff-freeze           38e6533  sign-off      -0.746       -1.372        met        0         DRC_ROW      see record
-eco2-freeze              2ddf6c9  ECO, partial  -0.291       -0.532        +0.035     0         not run      see record
+signoff-freeze           38e6533  sign-off      -0.746       -1.372        met        0         4 (TV1.b)    see record
+eco2-freeze              2ddf6c9  ECO, partial  -0.291       -0.532        +0.035     0         not run      invalid (3)
 ======================== ======== ============= ============ ============= ========== ========= ============ ===========================
 
 (1) With the parasitics that sign-off extracted from the routed layout, read by the ECO stage before it
 changed anything. Global route figures are in the records.
 (2) The ECO stage's own reckoning, with the nets it changed timed without wires; sign-off's figure for the
 same layout is the next row.
+(3) The ECO's port buffers left nets named like ports, and the written netlist had three loops and three
+nets with fighting drivers (see the record); the figures of this row do not stand for a usable layout.
 
 Records:
 

@@ -107,16 +107,54 @@ reroute (36, 3, 1, 0 violations).
 
 Against signoff-freeze: setup from -0.746 to -0.291 ns (the SRAM read path is met), the port buffer item
 passes, hold stays met (+0.035 ns); slew misses rose from 11 to 17 pins, all in the LMS slices' multiplier
-logic. This layout has had no full sign-off run, so signoff-freeze stays the recorded full run.
+logic.
 
-DRC of signoff-freeze
----------------------
+A full run with ``--record`` on this layout (eco2full) was stopped after its first checks, because they
+showed that the layout is not usable::
 
-The front-end, well and back-end decks and four of the six extra decks ended with the layout's only
-findings so far in the back-end deck: four TV1.b (TopVia1 spacing) at x = 255.4 um, y = 1,024.6 and
-1,054.8 um (row W low) and 1,387.5 and 1,417.7 um (row W high). Diagnosis from the final database: there
-the core grid's Metal1 rail ends beside the SRAM grid's Metal5 strap, and both drop a TopVia1 array onto
-the same TopMetal1 strap (VSS, x = 254.88 to 258.88 um): the rail's via stack (via5_6_1440_440, y =
-1,053.99 to 1,055.25 um) overlaps the strap's array (via5_6_4000_2000, y = 1,054.12 to 1,056.12 um). The
-same four, at the matching places of the larger core, appeared in runs signoff-first and signoff-second. Not fixed: it needs a change to
+    FAIL  structure    4 of 6 items passed, 38 s
+        fail loop: 3 combinational loops not listed under [[allow]] what = "loop": (eco_port_64), (eco_port_65), (eco_port_69)
+        fail drivers: 3 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[15], scan_out[17], scan_out[5]
+    FAIL  equiv        5 of 7 items passed, 199 s
+        fail registers: 9 of 8800 registers' next states differ from the synthesised netlist: u_lane0.u_fifo.storage[103], ...
+        fail loops: only in the final netlist: the loop through scan_out[5], the loop through scan_out[15], the loop through scan_out[17]
+
+Diagnosis: for an output port the ECO moved the port onto the buffer's new net and left the old net,
+still named like the port, on the buffer's input; the written netlist joins a net and a port of the same
+name, so the buffer drove its own input. In the database eco_port_64 has A on the net named scan_out[15]
+and X on the net that holds the port scan_out[15]. Fixed in commit f87c8e4 (the port keeps its net and
+the cells move to the new one). So the figures above are not those of a usable layout, and
+signoff-freeze stays the recorded full run.
+
+DRC and verdict of signoff-freeze
+---------------------------------
+
+The drc check ran for 80 minutes and found only four violations of one rule::
+
+    OPEN  drc          3 of 4 items passed, 4794 s
+        fail rule/TV1.b: 4 of '5.21. TV1.b : Min. TopVia1 space: 0.42 µm' at (255.61, 1054.87) in beam_searcher,
+          (255.61, 1024.75) in beam_searcher, (255.61, 1417.75) in beam_searcher and 1 more
+        note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+        note: density was not checked
+
+Diagnosis from the final database: at x = 255.4 um the core grid's Metal1 rail ends beside the SRAM
+grid's Metal5 strap, and both drop a TopVia1 array onto the same TopMetal1 strap (VSS, x = 254.88 to
+258.88 um): the rail's via stack (via5_6_1440_440, y = 1,053.99 to 1,055.25 um) overlaps the strap's
+array (via5_6_4000_2000, y = 1,054.12 to 1,056.12 um). Four of the same kind, at the matching places of
+the larger core, appeared in runs signoff-first and signoff-second. Not fixed: it needs a change to
 flow/pdn.tcl (keeping the core grid's stacks off the SRAM grid's straps) and a new run from the floorplan.
+
+The run's last lines::
+
+    figures: bench_correlation_cycles=4096 bench_carrier_slot_cycles=36937 bench_slot_cycles=73859 synth_cells=64735
+      die_area_um2=3.3762e+06 core_area_um2=3.2918e+06 cell_area_um2=1.2551e+06 wire_length_um=4.1606e+06
+      power_mw=80.637 period_ns=7.2338 setup_slack_ns=-0.74596 hold_slack_ns=0.015171 timed_endpoints=54421
+      exceptions=12 excepted_endpoints=18892 max_delays_ns=75.372 adaptation_cycles=32841
+    SIGNOFF FAIL beam_searcher (not signed off): 9 passed; failed: gatesim, equiv, structure, crossings, placement,
+      macros, grid, routing, antenna, power, ir, lvs, corners, parasitics, goals; open: rtl, drc, slack, clocks,
+      electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+Every check under "failed" failed only on its stale pending row (see above); judged on their items they
+pass. The open ones are slack, electrical, clocks, rtl and drc, and record (no run with ``--record``
+committed). The pending list is brought up to date since, so a run of the same layout would end OPEN
+rather than FAIL; no such run was made.

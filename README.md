@@ -23,8 +23,10 @@ findings and what covers each. runs/ holds the run table and a record of each ru
 The design is not signed off. The figures below come from commit 38e6533 (its flow up to routing is that
 of commit 5f9e9d4, which ran the route; its ECO stage ran after it) and the runs named beside them; runs/
 has a record of each. The last full `signoff run` is
-signoff-freeze, on the routed, filled GDS of run route-freeze after its ECO: every check but drc had ended when this was written, with slack, electrical, clocks and rtl failing
-(all four pending); drc was still running.
+signoff-freeze, on the routed, filled GDS of run route-freeze after its ECO. It ended SIGNOFF FAIL: slack,
+electrical, clocks, rtl, drc (four TV1.b) and record failed on their items, and fifteen checks that pass
+on their items failed only because that run still read the pending list from before routing. The pending
+list holds exactly the six open checks now; no run of the same layout has been made with it.
 
 The RTL is frozen (doc/plan.rst, RTL freeze): rtl/ is unchanged since commit cd6f5d7, and the outline was
 set from its cell area: core 2,297.76 x 1,436.40 um, die 2,317.92 x 1,456.56 um, 52% starting
@@ -45,7 +47,8 @@ utilization at 1.6:1.
 | Lane capture skew, insertion, D - L spread, slow / fast, extracted | 0.5, 2.7, 0.6 ns | lane 0: 0.048 / 0.025, 0.798 / 0.336, 0.083 / 0.028; lane 1: 0.108 / 0.054, 0.919 / 0.395, 0.150 / 0.058 | signoff-own on route-freeze |
 | Core clock insertion and skew, slow / fast, extracted | 2.7, 0.6 ns | 2.423 / 1.116, 0.564 / 0.321 | signoff-own on route-freeze |
 | Static IR drop | 3% per rail | VDD 0.07%, VSS 0.11% | signoff-freeze |
-| DRC | clean | still running at this commit | signoff-freeze |
+| Power on the bench workload (sign-off's power check) | no limit in the locked limits | 80.6 mW | signoff-freeze |
+| DRC | clean | 4 TV1.b (TopVia1 spacing, where two power grids' via arrays meet; density not checked) | signoff-freeze |
 | LVS | clean | passes | signoff-freeze |
 
 Closed: the specification and review table, the reference model, the RTL of every unit (frozen), the
@@ -57,10 +60,9 @@ extracted parasitics (own tables), routing without overflow, router or antenna v
 drop, LVS, equivalence of the final netlist with the synthesized one, and the own checks of `make signoff`.
 
 Open (signoff/pending lists each with its figure): setup at the slow corner by -0.746 ns on 4 endpoints
-(an SRAM output path that the ECO made worse by placing its buffer at the SRAM's origin; with the ECO
-script fixed, a second ECO of the same route reached -0.291 ns on 4 endpoints, with hold met and the port
-buffers in place, in a partial sign-off run of slack, electrical, clocks and antenna only: run
-eco2-freeze, commit 2ddf6c9); 11 slew and 4 capacitance misses and
+(an SRAM output path that the ECO made worse by placing its buffer at the SRAM's origin). A second ECO
+of the same route with that fixed reached -0.291 ns in a partial sign-off run, but its new port buffers
+left three loops in the netlist (run eco2-freeze); the ECO script is fixed since (commit f87c8e4); a third ECO with it was running at this commit. Also open: 11 slew and 4 capacitance misses and
 23 scan ports without their own buffer (electrical); clock-pin slew at the typical corner on 3 pins
 (clocks); the rtl check, which finds 3,815 registers whose next state it cannot match to the RTL while the
 final netlist is equivalent to the synthesized netlist and passes every bench run; the cause is not
@@ -68,7 +70,9 @@ established. One case is confirmed in the final netlist: the synchronizer of eac
 takes write_binary[3], with which synthesis merged write_gray[3]; the two are equal in every state reachable
 from reset but not from the random start states of the check's runs. Whether the other registers follow
 from such merges was not worked out;
-and the drc check, which had not ended at this commit.
+the drc check's four TV1.b (diagnosed in run record route-freeze: the core and SRAM grids put via
+arrays on one TopMetal1 strap; the fix needs flow/pdn.tcl and a new run); and the record check, since no
+run with `--record` has been committed.
 
 Known weaknesses: the LMS engine spills out of its band through the channel into the correlator band;
 some nets of the weight read bus detour east of the macro rows, about 1 mm longer than direct; the lane

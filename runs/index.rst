@@ -22,6 +22,7 @@ route-freeze             5f9e9d4  detailed rt.  -1.309 (1)   -72.3 (1)     +0.00
 eco-freeze               38e6533  ECO           +0.035 (2)   0.0 (2)       +0.053 (2) 0         0 (router)   see record
 signoff-freeze           38e6533  sign-off      -0.746       -1.372        met        0         4 (TV1.b)    see record
 eco2-freeze              2ddf6c9  ECO, partial  -0.291       -0.532        +0.035     0         not run      invalid (3)
+eco3-freeze              f87c8e4  ECO, partial  -0.371       -0.659        +0.042     0         not run      see record
 ======================== ======== ============= ============ ============= ========== ========= ============ ===========================
 
 (1) With the parasitics that sign-off extracted from the routed layout, read by the ECO stage before it
@@ -46,5 +47,6 @@ Records:
 - route-second.rst: the second route (test pins buffered, SRAM clocks on the register tree, lane flops at
   their pins) and its first ECO.
 - signoff-second.rst: the full sign-off run on that layout.
-- route-freeze.rst: the route at the frozen outline, its ECO and the full sign-off run on it, with the
+- route-freeze.rst: the route at the frozen outline, its ECO and the full sign-off run on it, two later ECOs of
+  the same route with partial sign-off runs, with the
   layout picture (layout-freeze.png).

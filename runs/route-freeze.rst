@@ -158,3 +158,29 @@ Every check under "failed" failed only on its stale pending row (see above); jud
 pass. The open ones are slack, electrical, clocks, rtl and drc, and record (no run with ``--record``
 committed). The pending list is brought up to date since, so a run of the same layout would end OPEN
 rather than FAIL; no such run was made.
+
+Third ECO on the same route (eco3-freeze) and a partial sign-off run
+---------------------------------------------------------------------
+
+flow/eco.tcl of commit f87c8e4 (the port buffer fix), 10 threads, same base and extraction, flow variant
+eco3. The stage's lines matched those of eco2-freeze (85 strong buffers, 12 fanout splits, 72 port
+buffers, 1,384 nets rerouted); antenna repair took three rounds after the reroute (30, 1, 0).
+
+``signoff run ... -D flow=build/flow4 -D variant=eco3 --only structure,equiv,slack,electrical,clocks,antenna,crossings``
+(SIGNOFF PARTIAL; drc, lvs, rtl, power, ir and the rest did not run on this layout)::
+
+    PASS  structure    6 of 6 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  crossings    12 of 12 items passed
+    fail slew/func/slow_1p08V_125C: 17 pins over; worst u_lms/g_slice[1].u_slice/partial_ii[29]$_DFF_PN0_/D 2.699 ns (at most 2.507)
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_lms/g_slice[2].u_slice/sum_i[16]$_DFF_PN0_/Q 302.3 fF (at most 300)
+    fail setup/func/slow_1p08V_125C: -0.37093 ns (at least 0), u_lms/g_slice[1].u_slice/operand_a[12]$_DFF_PN0_/Q to
+      u_lms/g_slice[1].u_slice/partial_ii[29]$_DFF_PN0_/D; 4 of 18393 endpoints miss, by 0.6593 ns in all
+    fail slew/func/typ_1p20V_25C: 282.75 ps (at most 150), u_weight_memory/u_weight1/rdata[27]$_DFFE_PN0P_/CLK; 2 of 8800 pins over
+    figures: period_ns=7.2338 setup_slack_ns=-0.37093 hold_slack_ns=0.041573
+
+The loops and fighting drivers of eco2-freeze are gone, the port buffer item passes, and setup, slew and
+capacitance are as in eco2-freeze or close to it. The worst setup path and the worst slews now lie in LMS
+slice 1's multiplier (operand_a to partial_ii), where the 17 slew misses are; the capacitance misses fell
+from 4 to 1. This layout has had no full sign-off run; signoff-freeze stays the recorded full run.

@@ -62,7 +62,9 @@ drop, LVS, equivalence of the final netlist with the synthesized one, and the ow
 Open (signoff/pending lists each with its figure): setup at the slow corner by -0.746 ns on 4 endpoints
 (an SRAM output path that the ECO made worse by placing its buffer at the SRAM's origin). A second ECO
 of the same route with that fixed reached -0.291 ns in a partial sign-off run, but its new port buffers
-left three loops in the netlist (run eco2-freeze); the ECO script is fixed since (commit f87c8e4); a third ECO with it was running at this commit. Also open: 11 slew and 4 capacitance misses and
+left three loops in the netlist (run eco2-freeze); the ECO script is fixed since (commit f87c8e4), and a third ECO with it (run eco3-freeze) passes structure,
+equiv, antenna and crossings and reaches -0.371 ns on 4 endpoints in LMS slice 1 with hold met, in a
+partial sign-off run only (no full run of that layout was made). Also open: 11 slew and 4 capacitance misses and
 23 scan ports without their own buffer (electrical); clock-pin slew at the typical corner on 3 pins
 (clocks); the rtl check, which finds 3,815 registers whose next state it cannot match to the RTL while the
 final netlist is equivalent to the synthesized netlist and passes every bench run; the cause is not

@@ -273,6 +273,16 @@ Changes after freeze:
   bits 2 to 0 of each Gray pointer are registers of their own. Every synchronizer still takes one register
   bit. On the synthesized netlist of the new RTL the check no longer lists the FIFO storage, but still does
   not pass (see the pending list).
+* Correlator code ring clock gate (``midamble_correlator``). The 128-bit code ring is loaded from the
+  register file and feeds only four stage registers, so placement puts it beside the register file in the
+  north-east, about 700 um from the columns. Behind the array clock gate it stretched the array's clock
+  tree over the whole core height: a leaf net of 0.36 pF and 0.74 ns, and the latest core register at
+  2.875 ns at the tree step on estimated wires, against the 2.7 ns insertion budget (the sign-off run
+  before it, signoff-closure, measured 4.041 ns extracted, with the clock gates then placed far from their
+  registers). The ring now has a clock gate of its own (``u_code_gate``) with the array's enable and test
+  enable, so its cycle is unchanged. At the tree step with this change the array tree no longer reaches
+  the ring, and the latest core register came to 2.732 ns on estimated wires (2.672 ns with the last-level
+  tree buffers moved to their sinks, flow/clock_buffers.tcl).
 
 Test
 ----
@@ -283,7 +293,8 @@ register kept as written: 8,394 on core_clk in 17 chains of 493 or 494, 207 on e
 ctrl_clk, 20 chains in all (run signoff-closure). A
 synchronizer's first stage is always followed in its chain by its second stage, so no chain ends on one. In ``scan_mode`` every
 asynchronous reset comes straight from its pin and every clock gate is held open by its test enable
-(``scan_en``). The correlator array and the LMS engine each have their own clock gate.
+(``scan_en``). The correlator array, its code ring, each LMS slice and the LMS error unit have their own
+clock gate.
 
 Size
 ----

@@ -1,4 +1,8 @@
-# After the tree, the SRAM clock pins go back on the register tree (sram_clock.tcl)
+# After the tree, the last-level tree buffers go beside their sinks (clock_buffers.tcl)
+source [file join [file dirname [info script]] clock_buffers.tcl]
+clock_buffers_to_sinks
+
+# The SRAM clock pins go back on the register tree (sram_clock.tcl)
 source [file join [file dirname [info script]] sram_clock.tcl]
 sram_clock_attach
 

@@ -40,6 +40,7 @@ module midamble_correlator
   logic                 final_pass;
   logic                 flush;
   logic                 array_clk;
+  logic                 code_clk;
 
   assign launch = start & ~busy;
   assign accept = tap_valid & tap_ready;
@@ -109,6 +110,16 @@ module midamble_correlator
     .gated_clk   (array_clk)
   );
 
+  // Code ring clock gate, with the array's enable. The ring sits by the register file that loads it, away
+  // from the columns, so its own gate lets the clock tree reach it there without stretching the array's
+  // tree across the block.
+  clock_gate u_code_gate (
+    .clk         (clk),
+    .enable      (start | busy),
+    .test_enable (scan_en),
+    .gated_clk   (code_clk)
+  );
+
   // Read tags, delayed to meet the read data
   logic [1:0] phase_delay;
   logic       first_delay [2];
@@ -143,7 +154,7 @@ module midamble_correlator
   // which is bit (126 - 2j) mod 128.
   logic [127:0] code_ring;
 
-  always_ff @(posedge array_clk or negedge rst_n) begin
+  always_ff @(posedge code_clk or negedge rst_n) begin
     if (!rst_n) begin
       code_ring <= '0;
     end else if (launch) begin

@@ -27,6 +27,12 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The top bench holds its twelve runs in design.json; this run fills both lane FIFOs over a slot start
+[[extra_bench]]
+top = "beam_searcher_tb"
+files = ["tb/beam_searcher_tb.sv"]
+plusargs = ["+test=fifo_full_release"]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1610,6 +1610,62 @@ module beam_searcher_tb;
     finish_run();
   endtask
 
+  // Lane FIFOs full over a slot start
+  //
+  // The core clock stops just before each lane's first slot start is read, so that word waits in the
+  // full FIFO and is not lost. The lane must restart its chip count on it, and stay unaligned at the next
+  // slot start 850 chips later. A lane that missed it would count about 970 chips there and align.
+  localparam int HELD_FIRST_CHIPS = 120;
+  localparam real HELD_STOP_AFTER_NS = 16.0;
+  localparam real HELD_SPREAD_MAX_NS = 17.0;
+
+  task automatic run_fifo_full_release();
+    realtime lane0_start;
+    realtime lane1_start;
+    realtime later;
+    watchdog_ns = 7.0e5;
+    setup_done = 1'b1;
+    u_lane0.scheduled = 1'b1;
+    u_lane1.scheduled = 1'b1;
+    u_lane0.chips_to_start = HELD_FIRST_CHIPS;
+    u_lane1.chips_to_start = HELD_FIRST_CHIPS;
+    u_lane0.slot_lengths = '{850, 868};
+    u_lane1.slot_lengths = '{850, 868};
+    u_lane1.salt = 1;
+
+    initial_reset();
+    start_lanes(2, DIRECTED_SPACING);
+    check_id();
+    check_register(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "lanes before the first slot start");
+
+    // At any core clock phase a lane's previous word is read by 8.6 ns after its slot start is placed,
+    // and the slot start itself not before 33.9 ns.
+    wait (u_lane0.slot_starts == 1 && u_lane1.slot_starts == 1);
+    lane0_start = u_lane0.last_slot_start_time;
+    lane1_start = u_lane1.last_slot_start_time;
+    later = (lane0_start > lane1_start) ? lane0_start : lane1_start;
+    $display("slot starts placed at %0.3f ns (lane 0) and %0.3f ns (lane 1)", lane0_start, lane1_start);
+    if (lane1_start - lane0_start >= HELD_SPREAD_MAX_NS || lane0_start - lane1_start >= HELD_SPREAD_MAX_NS) begin
+      fail("lane slot starts too far apart to hold both in the FIFOs");
+      finish_run();
+    end
+    #(later + HELD_STOP_AFTER_NS - $realtime);
+    core_clock_held = 1'b1;
+    #1000.0;
+    core_clock_held = 1'b0;
+    core_cycles(150);
+    check_register(REG_STATUS, 32'h0000_0300, 32'hFFFF_FFFF, "after the core clock stop");
+
+    // slot start 850 chips after the held one
+    wait_slot(2);
+    check_register(REG_STATUS, 32'h0000_0300, 32'hFFFF_FFFF, "850 chips after the held slot start");
+
+    // subframe boundary 868 chips later
+    wait_slot(3);
+    check_register(REG_STATUS, 32'h0000_0303, 32'hFFFF_FFFF, "868 chips after that");
+    finish_run();
+  endtask
+
   // Run selection and watchdog
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1623,6 +1679,7 @@ module beam_searcher_tb;
       "reset_min": run_reset_min();
       "core_reset_ctrl": run_core_reset_ctrl();
       "errors": run_errors();
+      "fifo_full_release": run_fifo_full_release();
       default: run_case();
     endcase
   end

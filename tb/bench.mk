@@ -13,7 +13,7 @@ BENCH_MODELS := $(BENCH_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
 
 # Each run is its plusargs without the plus signs, joined by commas
 BENCH_CASES = $(filter-out correlator,$(notdir $(wildcard tests/cases/*)))
-BENCH_RUNS ?= $(foreach run,$(BENCH_CASES),test=$(run)) test=resets test=reset_min,seed=1 test=reset_min,seed=3 test=core_reset_ctrl test=errors
+BENCH_RUNS ?= $(foreach run,$(BENCH_CASES),test=$(run)) test=resets test=reset_min,seed=1 test=reset_min,seed=3 test=core_reset_ctrl test=errors test=fifo_full_release
 BENCH_PERIOD_NS := 7.2338
 
 # Flops and SRAM contents start random; BENCH_INIT= runs from zeros instead

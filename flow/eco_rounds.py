@@ -36,7 +36,15 @@ def summary(checks):
     rows = []
     misses = 0
     for item in checks["slack"]["items"]:
-        kind, mode, corner = item["name"].split("/")
+        # A pending row with nothing failing under it is reported as an item of its own. It is recorded,
+        # but it is no timing miss and asks for no further round.
+        if item["name"].startswith("pending/"):
+            rows.append((item["name"], "", "", None, None, None))
+            continue
+        parts = item["name"].split("/")
+        if len(parts) != 3:
+            sys.exit(f"eco rounds: slack item not understood: {item['name']}: {item['text']}")
+        kind, mode, corner = parts
         match = re.match(r"(-?[0-9.e+-]+) ns", item["text"])
         if not match:
             sys.exit(f"eco rounds: slack item not understood: {item['name']}: {item['text']}")

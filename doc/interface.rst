@@ -79,8 +79,8 @@ Test
 ================ ===== ====================================================================
 Port             Dir   Description
 ================ ===== ====================================================================
-scan_en          in    scan shift enable
-scan_mode        in    scan test mode: resets come from their pins, clock gates are open
+scan_en          in    scan shift enable, also holds every clock gate open
+scan_mode        in    scan test mode: resets come from their pins
 scan_in[19:0]    in    scan chain inputs
 scan_out[19:0]   out   scan chain outputs, 0 in the RTL
 ================ ===== ====================================================================
@@ -369,5 +369,6 @@ writes any midamble, and a control request raised in the first cycle after ctrl_
 Scan
 ----
 
-In scan_mode every asynchronous reset comes straight from its pin, and every clock gate is open. scan_en
-selects the shift path of every scan flop. The chains are rising-edge, each within one clock.
+In scan_mode every asynchronous reset comes straight from its pin. scan_en selects the shift path of every
+scan flop and holds every clock gate open, so that the gated flops shift. In a capture cycle the clock
+gates follow their functional enables. The chains are rising-edge, each within one clock.

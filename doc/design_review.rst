@@ -29,12 +29,12 @@ flow runs by their record in runs/.
      - The correlator does not fit its band and the cells are undercounted
      - high
      - Cells estimated again, band heights follow measured cell area
-     - first synthesis by unit (run record synthesis-s8) and placement (run record placement-s4); the cells came to twice the estimate. At RTL freeze the core was sized from the measured cells (run route-freeze: 52.1% at the floorplan). The band heights now follow the units' measured areas at about 53% each (doc/plan.rst, Floorplan), and in the final layout (run signoff-closure) the LMS engine fills its own band, with a few of its cells left in the correlator band
+     - first synthesis by unit (run record synthesis-s8) and placement (run record placement-s4); the cells came to twice the estimate. At RTL freeze the core was sized from the measured cells (run route-freeze: 52.1% at the floorplan). The band heights now follow the units' measured areas at about 53% each (doc/plan.rst, Floorplan), and in the final layout (run signoff-1.0) the LMS engine fills its own band, with 1,073 of its 24,290 cells (7% of its cell area) south of the SRAM rows in the correlator band
    * - R4
      - One 60 um gap cannot carry the sample and weight bits across rows P and W low
      - medium
      - A 200 um gap, in line through all four rows (140 um until run route-freeze)
-     - global route of the placement: no overflow, 135 nets in the gap (run record global-route-probe). In run route-freeze nine weight-path nets crossed a row outside the gap; in run route-closure-dev, on the 200 um gap and the new bands, none did, with 42% of the gap's Metal2 and Metal4 tracks used (run record route-closure-dev). The final layout (run signoff-closure) routes without overflow or router violations
+     - global route of the placement: no overflow, 135 nets in the gap (run record global-route-probe). In run route-freeze nine weight-path nets crossed a row outside the gap; in run route-closure-dev, on the 200 um gap and the new bands, none did, with 42% of the gap's Metal2 and Metal4 tracks used (run record route-closure-dev). The final layout (run signoff-1.0) routes without overflow or router violations
    * - R5
      - The first slot after power-up adapts random weights, and a clear that yields to LMS is undone by a write-back
      - high
@@ -69,12 +69,12 @@ flow runs by their record in runs/.
      - The lane capture window leaves out the 5% derate
      - medium
      - Window stated with the derate
-     - per-lane table and each lane bit's setup and hold window at the pins from sign-off's extracted parasitics at both corners, with the derate in the window terms, and sign-off timing of the lane inputs, on the final layout (run signoff-closure; earlier runs route-second and signoff-freeze)
+     - per-lane table and each lane bit's setup and hold window at the pins from sign-off's extracted parasitics at both corners, with the derate in the window terms, and sign-off timing of the lane inputs, on the final layout (run signoff-1.0; earlier runs route-second, signoff-freeze and signoff-closure)
    * - R12
      - ``set_max_delay -datapath_only`` stops the sign-off timer
      - medium
      - ``-ignore_clock_latency`` with ``set_false_path -hold``
-     - ``signoff run --early`` in CI (sdc, constrained, exceptions pass), and the full sign-off run of the final layout (run signoff-closure: sdc, constrained, exceptions pass; earlier runs signoff-second and signoff-freeze)
+     - ``signoff run --early`` in CI (sdc, constrained, exceptions pass), and the full sign-off run of the final layout (run signoff-1.0: sdc, constrained, exceptions pass; earlier runs signoff-second, signoff-freeze and signoff-closure)
 
 Second reading
 --------------
@@ -115,4 +115,4 @@ as it stood and is fixed there.
      - The channel through the macro rows needs 320 wires against about 250 tracks
      - medium
      - The profile unit and the streamer read the weights over one 48-bit bus, one SRAM per cycle
-     - global route of the placement: no overflow, 135 nets in the gap (run record global-route-probe). On the 200 um gap the weight path uses the gap alone and 41 to 42% of its tracks (run record route-closure-dev); the final layout routes without overflow (run signoff-closure)
+     - global route of the placement: no overflow, 135 nets in the gap (run record global-route-probe). On the 200 um gap the weight path uses the gap alone and 41 to 42% of its tracks (run record route-closure-dev); the final layout routes without overflow (run signoff-1.0)

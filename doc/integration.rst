@@ -28,8 +28,8 @@ The TopMetal1 straps in the last table above are the block's supply pins, VDD an
 the whole width. Inside, they feed horizontal Metal5 straps, which cross every SRAM's supply pins and the
 vias down to the Metal1 rails of the standard cells. The chip's grid must connect to every strap.
 
-The block's own static IR drop on the bench workload is 0.107% on VDD and 0.127% on VSS (sign-off run
-signoff-closure, 80.2 mW), against the specification's 3% per rail. That 3% is the block's share only. The drop
+The block's own static IR drop on the bench workload is 0.069% on VDD and 0.115% on VSS (sign-off run
+signoff-1.0, 78.8 mW), against the specification's 3% per rail. That 3% is the block's share only. The drop
 of the chip's grid down to the straps adds to it and must fit in what the chip's own limit leaves.
 
 Lane timing
@@ -127,7 +127,7 @@ Scan
 ----
 
 Every flop is a rising-edge ``sg13g2_sdfrbpq`` scan flop. The flow stitches 20 chains by placement, each
-within one clock, on scan_in[N] and scan_out[N] (run signoff-closure):
+within one clock, on scan_in[N] and scan_out[N] (run signoff-1.0):
 
 ============== =========== ====================
 Chains         Clock       Flops per chain
@@ -181,16 +181,14 @@ The generated tables of these notes come from the final layout and its sign-off 
 It needs the clock tables of the same layout (``make clock-tables-final``) and writes
 doc/generated/pins.rst, lane_windows.rst and clock_tables.rst.
 
-Not signed off
---------------
+Sign-off status
+---------------
 
-The views come from run signoff-closure, whose sign-off ended SIGNOFF FAIL on one check. These are open:
+The views come from release 1.0 (commit a77b462, run signoff-1.0), whose release sign-off ended SIGNOFF
+PASS in both modes at every corner. The core clock's insertion delay is 2.574 ns at the slow corner (1.176
+ns fast), within the plan's 2.7 ns, and the result stream and control port budgets count from the mean
+arrival of the core and control clocks at their registers, so the chip times those ports with this
+insertion. What the block's sign-off leaves to the chip:
 
-* Setup at the slow corner misses by 0.229 ns on 38 endpoints in the functional mode. The worst path runs
-  from result_tready to the streamer's skid registers. Shift mode and the typical and fast corners meet
-  setup, and hold is met everywhere.
-* The core clock's insertion delay is 4.041 ns at the slow corner (1.858 ns fast), against 2.7 ns in the
-  plan. The result stream and control port budgets count from the mean arrival of the core and control
-  clocks at their registers, so the chip must time those ports with this insertion.
 * The density rules were not run, because the block carries no fill. The chip's fill must cover it.
 * The timing models carry no on-chip variation and no shift mode (see Hand-off views).

@@ -271,8 +271,8 @@ Changes after freeze:
   the difference ran through the FIFO words into every unit downstream (run signoff-freeze: the lane FIFO
   storage and everything behind it unmatched). The binary register now serves as the top Gray bit, and only
   bits 2 to 0 of each Gray pointer are registers of their own. Every synchronizer still takes one register
-  bit. On the synthesized netlist of the new RTL the check no longer lists the FIFO storage, but still does
-  not pass (see the pending list).
+  bit. On the synthesized netlist of the new RTL the check no longer lists the FIFO storage. With every flop
+  kept as written in synthesis it passes (runs signoff-closure and signoff-1.0).
 * Correlator code ring clock gate (``midamble_correlator``). The 128-bit code ring is loaded from the
   register file and feeds only four stage registers, so placement puts it beside the register file in the
   north-east, about 700 um from the columns. Behind the array clock gate it stretched the array's clock
@@ -282,7 +282,8 @@ Changes after freeze:
   registers). The ring now has a clock gate of its own (``u_code_gate``) with the array's enable and test
   enable, so its cycle is unchanged. At the tree step with this change the array tree no longer reaches
   the ring, and the latest core register came to 2.732 ns on estimated wires (2.672 ns with the last-level
-  tree buffers moved to their sinks, flow/clock_buffers.tcl).
+  tree buffers moved to their sinks, flow/clock_buffers.tcl), and to 2.574 ns extracted in the final layout
+  (run signoff-1.0).
 
 Test
 ----
@@ -290,7 +291,7 @@ Test
 Every flop is a scan flop (``sg13g2_sdfrbpq``), and the chains are stitched by placement with at most 500
 flops each, each within one clock domain. The design has 8,887 flops at four correlator shifts, every
 register kept as written: 8,394 on core_clk in 17 chains of 493 or 494, 207 on each lane clock and 79 on
-ctrl_clk, 20 chains in all (run signoff-closure). A
+ctrl_clk, 20 chains in all (runs signoff-closure and signoff-1.0). A
 synchronizer's first stage is always followed in its chain by its second stage, so no chain ends on one. In ``scan_mode`` every
 asynchronous reset comes straight from its pin and every clock gate is held open by its test enable
 (``scan_en``). The correlator array, its code ring, each LMS slice and the LMS error unit have their own

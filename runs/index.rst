@@ -25,6 +25,7 @@ eco2-freeze              2ddf6c9  ECO, partial  -0.291       -0.532        +0.03
 eco3-freeze              f87c8e4  ECO, partial  -0.371       -0.659        +0.042     0         not run      see record
 route-closure-dev        d18c1b2  detailed rt.  +0.195 (1)   0.0 (1)       -0.256 (1) 0         0 (router)   see record
 signoff-closure          9c5a096  sign-off      -0.229       -3.783        +0.054     0         0            1.278 (routed, 58.8%)
+signoff-1.0              a77b462  sign-off (4)  +0.181       0.0           +0.050     0         0            1.255 (routed, 58.1%)
 ======================== ======== ============= ============ ============= ========== ========= ============ ===========================
 
 (1) With the parasitics that sign-off extracted from the routed layout, read by the ECO stage before it
@@ -33,6 +34,8 @@ changed anything. Global route figures are in the records.
 same layout is the next row.
 (3) The ECO's port buffers left nets named like ports, and the written netlist had three loops and three
 nets with fighting drivers (see the record); the figures of this row do not stand for a usable layout.
+(4) Release 1.0: the layout built by make signoff of commit 8ac160f, whose flow inputs equal a77b462's,
+judged at a77b462 (see the record).
 
 Records:
 
@@ -55,4 +58,6 @@ Records:
 - route-closure-dev.rst: the floorplan with bands sized by unit area and a 200 um channel, routed; the
   weight bus routes compared with route-freeze; the cause and fix of the rtl check's misses.
 - signoff-closure.rst: make signoff from a clean checkout in one piece, its ECO rounds, sign-off and own
-  checks, with the layout picture (layout-closure.png); runs/signoff.csv holds its recorded figures.
+  checks, with the layout picture (layout-closure.png).
+- signoff-1.0.rst: release 1.0, its clock changes, ECO rounds, release sign-off, own checks and hand-off
+  views, with the layout picture (layout-1.0.png); runs/signoff.csv holds its recorded figures.

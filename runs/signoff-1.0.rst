@@ -41,7 +41,8 @@ How the run was made
    a77b462.
 4. At a77b462, in the same clone: ``signoff run --release`` (4 jobs, 34 minutes), ``make signoff-command``
    (the full run with ``--record``, 8 jobs), ``make signoff-own``, ``make integration-tables``,
-   ``make handoff`` and ``make handoff-check-fails``.
+   ``make handoff`` and ``make handoff-check-fails``. The full run wrote runs/signoff.csv again, which is
+   committed after a77b462 (its figures are within the 2% that the record check allows of a77b462's).
 
 So no single ``make signoff`` of a77b462 ran in one piece. Every step that it runs did run on the layout
 that it builds, and the layout's build repeated exactly at a fixed thread count.
@@ -111,7 +112,15 @@ Static IR drop                    VDD 0.069%, VSS 0.115%
 Coverage, mutants                 98.9% of lines, 97.7% of branches; 90.0% and 90.0% of mutants
 ================================= ==================================================================
 
-The full run with ``--record`` and the kit's extra DRC rules is recorded in README.md with its verdict.
+The full run at a77b462 (``make signoff-command``: ``--record``, 8 jobs, 1 hour 28 minutes) runs the
+kit's extra DRC rules as well::
+
+    PASS  drc          3 of 3 items passed, 5241 s
+            note: density was not checked
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS beam_searcher: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Its figures equal the release run's. runs/signoff.csv is the file that it wrote.
 
 Own checks
 ----------

@@ -33,7 +33,8 @@ hand-off views were then run at a77b462 on its layout. A second `make signoff` o
 the same databases through detailed route and fill and was stopped in its ECO stage. So no `make signoff`
 of release 1.0 ran in one piece from a clean checkout; every step of it ran on the layout that it builds.
 The full run with `--record` and the kit's extra DRC rules (`make signoff-command`) at a77b462 on the
-same layout had passed every check but drc when this was written; its verdict follows below when it ends.
+same layout also ended SIGNOFF PASS (28 checks passed, the drc check with the extra rules in 87 minutes),
+and runs/signoff.csv holds its recorded figures.
 
 The RTL is frozen (doc/plan.rst, RTL freeze) with two changes since, recorded there: the lane FIFOs' top
 Gray bit is the binary register's, and the correlator's code ring has a clock gate of its own. The outline
@@ -131,4 +132,6 @@ which no output may be unknown after reset, and of a copy with one reset cut (wh
 Other targets: `make bench` (the top-level bench alone), `make place` (the flow through detailed placement
 with timing report and picture), `make cts`, `make route`, `make gds`, `make eco`, `make signoff` (see
 above; about three hours on 12 cores, an hour and a half of it in sign-off's DRC), `make handoff`,
+`signoff run signoff/beam_searcher.toml --release` (the release bars; its drc leaves out the kit's extra
+rules on a block of this size, about 35 minutes on 4 jobs),
 `make lane-windows`, `make clock-tables CLOCK_DB=...`, `make scan-flush SCAN_DB=...`, `make four-state`.

@@ -587,6 +587,11 @@ module beam_searcher_tb;
   end
 
   // shared helpers
+  longint core_edges = 0;
+
+  always @(posedge core_clk)
+    core_edges++;
+
   task automatic core_cycles(int count);
     repeat (count) @(posedge core_clk);
   endtask
@@ -1308,6 +1313,10 @@ module beam_searcher_tb;
   localparam logic [31:0] MAP_SMALL = 32'h0300_0081;
   localparam logic [31:0] MAP_DETERMINISM = 32'h0000_000F;
 
+  // Column 0 of the correlator holds the close tag of pass p in the cycle after core edge
+  // CLOSE_EDGE + 128 p, counted from the edge that starts the correlation
+  localparam longint CLOSE_EDGE = 131;
+
   function automatic logic [31:0] header_word(bit overrun, bit carrier, int slot, logic [15:0] map);
     return {8'hB5, overrun, 2'b00, carrier, 1'b0, 3'(slot), map};
   endfunction
@@ -1446,6 +1455,7 @@ module beam_searcher_tb;
     realtime midamble_done;
     int first;
     int partial;
+    longint packet_edge;
 
     watchdog_ns = 5.0e6;
     setup_done = 1'b1;
@@ -1563,7 +1573,12 @@ module beam_searcher_tb;
     wait_midamble(u_lane0.midamble_end.size() + 1, midamble_done);
     #(1000.0 * core_period_ns - ($realtime - midamble_done));
     check_register(REG_STATUS, 32'h0000_0007, 32'hFFFF_FFFF, "correlator of the interrupted slot");
-    #(2000.0 * core_period_ns - ($realtime - midamble_done));
+
+    // Core reset in the cycle in which column 0 closes pass 14. At this slot's clock phases, carrier 0's
+    // correlator starts on the 14th core edge after the later lane's last midamble word.
+    #(real'(13 + CLOSE_EDGE + 14 * 128) * core_period_ns - ($realtime - midamble_done));
+    @(posedge core_clk);
+    #(core_period_ns / 4.0);
     if (packet_count != first || word_count != 0)
       fail("result words sent before the interrupted slot's correlation ended");
     reset_pulse(0, CORE_RESET_MIN_NS);
@@ -1583,6 +1598,8 @@ module beam_searcher_tb;
     clear_memories("before the packet cut by a reset");
     write_register(REG_CONTROL, 32'h1);
     first = packet_count;
+    @(negedge core_clk iff result_tvalid);
+    packet_edge = core_edges;
     while (word_count < 60 && packet_count == first)
       @(negedge core_clk);
     tready_mode = 2;
@@ -1591,6 +1608,13 @@ module beam_searcher_tb;
     partial = word_count;
     if (packet_count != first || partial < 60)
       fail($sformatf("carrier 0's packet not held part way (%0d words)", partial));
+
+    // Carrier 1's correlator starts on the second core edge after carrier 0's first word is offered. The
+    // reset falls one cycle after column 0 closes carrier 1's pass 1, with the close tag in column 1.
+    if (core_edges >= packet_edge + 2 + CLOSE_EDGE + 128 + 1)
+      fail("status check still running at the pass close chosen for the core reset");
+    wait (core_edges == packet_edge + 2 + CLOSE_EDGE + 128 + 1);
+    #(core_period_ns / 4.0);
     reset_pulse(0, 100.0);
     tready_mode = 0;
     xfer_now = 1'b1;

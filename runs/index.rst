@@ -26,6 +26,7 @@ eco3-freeze              f87c8e4  ECO, partial  -0.371       -0.659        +0.04
 route-closure-dev        d18c1b2  detailed rt.  +0.195 (1)   0.0 (1)       -0.256 (1) 0         0 (router)   see record
 signoff-closure          9c5a096  sign-off      -0.229       -3.783        +0.054     0         0            1.278 (routed, 58.8%)
 signoff-1.0              a77b462  sign-off (4)  +0.181       0.0           +0.050     0         0            1.255 (routed, 58.1%)
+streamer-placement       4f5c576  global route  +0.005 (5)   0.0 (5)       met (5)    0         not run      see record
 ======================== ======== ============= ============ ============= ========== ========= ============ ===========================
 
 (1) With the parasitics that sign-off extracted from the routed layout, read by the ECO stage before it
@@ -36,6 +37,8 @@ same layout is the next row.
 nets with fighting drivers (see the record); the figures of this row do not stand for a usable layout.
 (4) Release 1.0: the layout built by make signoff of commit 8ac160f, whose flow inputs equal a77b462's,
 judged at a77b462 (see the record).
+(5) Attempt 3 of the record (result output flops held at their pins), after repair at global route, on
+a patch to the flow of 4f5c576 that is not part of any release.
 
 Records:
 
@@ -61,3 +64,6 @@ Records:
   checks, with the layout picture (layout-closure.png).
 - signoff-1.0.rst: release 1.0, its clock changes, ECO rounds, release sign-off, own checks and hand-off
   views, with the layout picture (layout-1.0.png); runs/signoff.csv holds its recorded figures.
+- streamer-placement.rst: three attempts to place the streamer or its output stage by the result pins, two
+  of them judged at global route, with the placement picture (placement-result-flops.png) and the patches
+  (streamer-placement/).

@@ -29,7 +29,7 @@ bench, which counts for the bench and mutants checks but not at a release.
 ``signoff run --only design,bench,mutants`` with that run (commit 4789515) caught 90.0% over all modules
 and 90.0% in control logic, 90.0% of each by the design's own bench alone.
 
-On the working tree after commit 4f5c576 the same check caught 28 of 30 mutants over all modules (93.3%)
+At commit 2d2abad the same check caught 28 of 30 mutants over all modules (93.3%)
 and 19 of 20 in control logic (95.0%), 90.0% of each by the design's own bench alone. Three mutants
 survived: ``sample_buffer.sv:42`` (lane 0 write valid stuck at 1 in the enable of ``u_sample0``),
 ``midamble_correlator.sv:190`` (``close_stage`` never reset) and ``slot_sequencer.sv:146``
@@ -109,7 +109,7 @@ lanes' samples for the overrunning slot, the mutant changes 28 weight words of u
 packet with the overrun bit set (header ``0xB580FFFF``) and no other word of the run. No bench can hold
 that packet to a value, so the mutant stays a survivor.
 
-``signoff run --only design,bench,mutants`` on the working tree after commit 4f5c576 with the new errors
+``signoff run --only design,bench,mutants`` at commit 2d2abad with the new errors
 run gave the same figures as before:
 
 =================================== ================= =================

@@ -184,8 +184,8 @@ doc/generated/pins.rst, lane_windows.rst and clock_tables.rst.
 Sign-off status
 ---------------
 
-The views come from release 1.0 (commit a77b462, run signoff-1.0), whose release sign-off ended SIGNOFF
-PASS in both modes at every corner. The core clock's insertion delay is 2.574 ns at the slow corner (1.176
+The views come from release 1.0 (commit 4f5c576, run signoff-1.0), built by ``make signoff`` from a clean
+checkout, whose sign-off and release sign-off both ended SIGNOFF PASS in both modes at every corner. The core clock's insertion delay is 2.574 ns at the slow corner (1.176
 ns fast), within the plan's 2.7 ns, and the result stream and control port budgets count from the mean
 arrival of the core and control clocks at their registers, so the chip times those ports with this
 insertion. What the block's sign-off leaves to the chip:

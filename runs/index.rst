@@ -25,7 +25,7 @@ eco2-freeze              2ddf6c9  ECO, partial  -0.291       -0.532        +0.03
 eco3-freeze              f87c8e4  ECO, partial  -0.371       -0.659        +0.042     0         not run      see record
 route-closure-dev        d18c1b2  detailed rt.  +0.195 (1)   0.0 (1)       -0.256 (1) 0         0 (router)   see record
 signoff-closure          9c5a096  sign-off      -0.229       -3.783        +0.054     0         0            1.278 (routed, 58.8%)
-signoff-1.0              a77b462  sign-off (4)  +0.181       0.0           +0.050     0         0            1.255 (routed, 58.1%)
+signoff-1.0              4f5c576  sign-off (4)  +0.181       0.0           +0.050     0         0            1.255 (routed, 58.1%)
 streamer-placement       4f5c576  global route  +0.005 (5)   0.0 (5)       met (5)    0         not run      see record
 ======================== ======== ============= ============ ============= ========== ========= ============ ===========================
 
@@ -35,8 +35,9 @@ changed anything. Global route figures are in the records.
 same layout is the next row.
 (3) The ECO's port buffers left nets named like ports, and the written netlist had three loops and three
 nets with fighting drivers (see the record); the figures of this row do not stand for a usable layout.
-(4) Release 1.0: the layout built by make signoff of commit 8ac160f, whose flow inputs equal a77b462's,
-judged at a77b462 (see the record).
+(4) Release 1.0: make signoff from a clean checkout of 4f5c576 in one piece (run signoff-1.0-clean), and
+signoff run --release on its layout. Both ended SIGNOFF PASS. Earlier runs of the same layout, judged at
+a77b462, are in the record.
 (5) Attempt 3 of the record (result output flops held at their pins), after repair at global route, on
 a patch to the flow of 4f5c576 that is not part of any release.
 

@@ -1,10 +1,11 @@
 Sign-off of release 1.0
 =======================
 
-Release 1.0 is commit a77b462. Its layout was built by ``make signoff`` from a clean checkout of commit
-8ac160f, whose flow inputs (RTL, constraints, flow scripts and settings) equal those of a77b462. The
-sign-off command, the own checks, the integration tables and the hand-off views then ran at a77b462 on that
-layout. ``signoff run --release`` ended SIGNOFF PASS.
+Release 1.0 is commit 4f5c576. ``make signoff FLOW_CORES=11 SIGNOFF_JOBS=11`` ran on a clean clone of it in
+one piece (run signoff-1.0-clean, 2 hours 35 minutes), from synthesis through the ECO rounds, the full
+sign-off run with ``--record``, the own checks, the integration tables and the hand-off views, and ended
+with every step passed: SIGNOFF PASS (28 checks passed). ``signoff run --release`` at the same commit, on
+the layout that run built, also ended SIGNOFF PASS (29 checks passed).
 
 Changes since run signoff-closure
 ---------------------------------
@@ -25,27 +26,23 @@ and the 5% derate on a 3.9 ns tree opened a hold window of about 0.4 ns.
 How the run was made
 --------------------
 
-1. ``make signoff FLOW_CORES=11 SIGNOFF_JOBS=11`` on a clean clone of 8ac160f started at 12:42. The flow
-   reached its ECO stage after about 40 minutes. After the second ECO round the wrapper
-   (flow/eco_rounds.py) stopped at 13:52 on an item that it could not read: sign-off reported that the
-   pending slack row had nothing failing under it any more. ``make signoff`` ended there, before the
-   sign-off run.
-2. Commit 11abb78 reads such an item as a record line and empties the pending list. A second
-   ``make signoff`` of that commit produced the same databases as the first through synthesis, the clock
-   tree, detailed route and fill (the flow's odb hashes 0dc15ff3, 61fe5efb, d1c5bd6f and 4241066f). It was
-   stopped in its first ECO round, since the release run below showed that the record had to be renewed
-   first, and a full run of a new commit would not have ended within the session.
-3. ``signoff run --release`` on the first clone's layout, checked out at 11abb78, failed only the record
-   check: setup (+0.181 against -0.229 ns) and the excepted endpoints (19,014 against 19,032) had moved.
-   ``signoff run --only slack,exceptions,constrained,sdc --record`` renewed those figures, which is commit
-   a77b462.
-4. At a77b462, in the same clone: ``signoff run --release`` (4 jobs, 34 minutes), ``make signoff-command``
-   (the full run with ``--record``, 8 jobs), ``make signoff-own``, ``make integration-tables``,
-   ``make handoff`` and ``make handoff-check-fails``. The full run wrote runs/signoff.csv again, which is
-   committed after a77b462 (its figures are within the 2% that the record check allows of a77b462's).
+The one-piece run started at 17:31 and ended at 20:07. The flow reached fill after 33 minutes, the ECO
+stage (sign-off's extraction and two rounds) took 36, and the sign-off run 72, nearly all of it the drc
+check with the kit's extra rules. The own checks, tables and hand-off views took the last 15 minutes.
+``signoff run --release -j 4`` ran in the same clone on the same layout from 19:19, beside the full run's
+drc check (28 minutes). The full run left runs/signoff.csv unchanged: every recorded figure equals the
+committed one.
 
-So no single ``make signoff`` of a77b462 ran in one piece. Every step that it runs did run on the layout
-that it builds, and the layout's build repeated exactly at a fixed thread count.
+The layout equals the one that earlier runs built from commit 8ac160f, whose flow inputs (RTL,
+constraints, flow scripts and settings) are those of 4f5c576. The flow's databases have the same hashes
+through synthesis, placement, the clock tree, detailed route and fill (0dc15ff3 after synthesis,
+99be59b7 after detailed placement, 61fe5efb after the tree, d1c5bd6f after routing, 4241066f after
+fill), the ECO rounds gave the same figures, and the final database after the ECO is the same file (MD5
+ac31a15e). The first ``make signoff`` of 8ac160f had stopped after its ECO rounds on a record line
+that the ECO wrapper could not read (fixed in commit 11abb78). The checks of that layout were then run
+step by step at a77b462, which was release 1.0 until this run, and also ended SIGNOFF PASS. Commit
+4f5c576 differs from a77b462 only in documents and in runs/signoff.csv, which the full run at a77b462
+wrote.
 
 Flow
 ----
@@ -79,13 +76,12 @@ Round  Changes                                       ECO's own setup  Sign-off s
 Round 1 saw no setup violation on the base extraction, yet sign-off found one on its result. The worst
 path then ran from u_profile_unit/state[0] through a select net whose first gate (a nor2_1) drove 100 fF
 with a 1.28 ns edge, after the round's rerouting. Round 2, on round 1's extraction, sized that gate up.
-The rounds' record (build/flow/eco_rounds.tsv) holds round 1 only, because the wrapper stopped before it
-wrote round 2; round 2's figures above are from its report (build/signoff/eco_round2/report.json).
+The rounds' record (build/flow/eco_rounds.tsv) holds both rounds, with the figures above.
 
 Sign-off
 --------
 
-``signoff run --release`` at a77b462::
+``signoff run --release`` at 4f5c576::
 
     PASS  slack        39 of 39 items passed
     PASS  drc          3 of 3 items passed
@@ -112,15 +108,15 @@ Static IR drop                    VDD 0.069%, VSS 0.115%
 Coverage, mutants                 98.9% of lines, 97.7% of branches; 90.0% and 90.0% of mutants
 ================================= ==================================================================
 
-The full run at a77b462 (``make signoff-command``: ``--record``, 8 jobs, 1 hour 28 minutes) runs the
-kit's extra DRC rules as well::
+The full run inside ``make signoff`` (``--record``, 11 jobs, 1 hour 12 minutes) runs the kit's extra
+DRC rules as well::
 
-    PASS  drc          3 of 3 items passed, 5241 s
+    PASS  drc          3 of 3 items passed, 4293 s
             note: density was not checked
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS beam_searcher: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-Its figures equal the release run's. runs/signoff.csv is the file that it wrote.
+Its figures equal the release run's, and the runs/signoff.csv that it wrote equals the committed file.
 
 Own checks
 ----------
@@ -134,7 +130,7 @@ Clock tables                24 of 24 pass. Core clock insertion 2.574 / 1.176 ns
 Lane windows                4 of 4 pass. Setup margin 3.898 (lane 0) and 3.951 (lane 1) ns slow, 4.136 and
                             4.163 fast; hold margin 0.660 and 0.611 slow, 0.645 and 0.632 fast
 Utilization                 52.4% at the floorplan
-Floorplan check, turned SRAM fails, as it must
+Floorplan check             fails on a database with one SRAM turned, as it must
 Four-state                  6 of 6 output groups known after reset; fails with one reset cut, as it must
 Scan flush                  20 of 20 chains of the final netlist flushed; fails on a broken chain, as it must
 Hand-off views              12 of 12 read back with the netlist's ports; a broken LEF and Liberty fail, as they must

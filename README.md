@@ -21,20 +21,18 @@ something.
 
 ## Status
 
-Release 1.0 is commit a77b462, and it is signed off: `signoff run --release` at that commit ended SIGNOFF
-PASS, with 29 checks passed and lock, frozen, rebuilt, levels and faults not applicable (run record
-signoff-1.0). The own checks beside the command all pass. The figures below come from that run and from
-the own checks of the same layout, and doc/generated/ holds its tables.
+Release 1.0 is commit 4f5c576, and it is signed off. `make signoff` from a clean checkout of that commit
+ran in one piece (2 hours 35 minutes at 11 threads): the flow, the ECO rounds, the full sign-off run with
+`--record` and the kit's extra DRC rules, the own checks, the integration tables and the hand-off views.
+The sign-off run ended SIGNOFF PASS with 28 checks passed, and every own check passed. `signoff run
+--release` at the same commit on that layout ended SIGNOFF PASS, with 29 checks passed and lock, frozen,
+rebuilt, levels and faults not applicable (run record signoff-1.0). The figures below come from those runs
+and doc/generated/ holds their tables. The full run left runs/signoff.csv as it was.
 
-The layout was built by `make signoff` from a clean checkout of commit 8ac160f, whose RTL, constraints and
-flow equal release 1.0's. That run stopped after its ECO rounds on a record line that its wrapper could not
-read (fixed in commit 11abb78), and the sign-off command, the own checks, the integration tables and the
-hand-off views were then run at a77b462 on its layout. A second `make signoff` of the fixed commit built
-the same databases through detailed route and fill and was stopped in its ECO stage. So no `make signoff`
-of release 1.0 ran in one piece from a clean checkout; every step of it ran on the layout that it builds.
-The full run with `--record` and the kit's extra DRC rules (`make signoff-command`) at a77b462 on the
-same layout also ended SIGNOFF PASS (28 checks passed, the drc check with the extra rules in 87 minutes),
-and runs/signoff.csv holds its recorded figures.
+Later commits change the bench, documents and run records only: the RTL, constraints and flow are
+release 1.0's. The bench's errors run now places its core resets on a correlator pass close (run record
+mutants), and three attempts to place the streamer's output stage by the result pins were judged at
+global route and not taken into the release (run record streamer-placement).
 
 The RTL is frozen (doc/plan.rst, RTL freeze) with two changes since, recorded there: the lane FIFOs' top
 Gray bit is the binary register's, and the correlator's code ring has a clock gate of its own. The outline
@@ -77,8 +75,10 @@ Open:
   fill, since the flow has no fill step, so the density rules were not run on it, and no own density
   check stands in. The chip's fill has to cover the block.
 - The streamer is placed in the east column, not beside the result stream pins in the south-east corner.
-  A placement region for it made global placement diverge (run record route-closure-dev). The result port
-  paths meet timing where it stands.
+  Placement regions for it fail in the global placer, which gives the region a negative target density
+  (run records route-closure-dev and streamer-placement). Holding its 34 output flops at their pins met
+  setup and hold at global route but was not routed or signed off. The result port paths meet timing where
+  the streamer stands (+2.45 ns on the outputs, +0.50 ns on result_tready, slow corner).
 - 1,073 of the LMS engine's 24,290 cells (7% of its cell area) lie south of the SRAM rows in the
   correlator band, and the LMS slices' registers then span up to 0.4 ns of the clock tree each. The core
   skew of 0.519 ns leaves 0.08 ns to the plan's 0.6 ns.
@@ -89,7 +89,10 @@ the flow's tree builder over flops placed at their pins, not hand-built trunks; 
 and the lane delays are balanced by the ECO stage after routing; the ECO's first round saw no setup
 violation on the extraction it started from and left one after rerouting, which the second round
 repaired, so the rounds are needed; the control port has 77 core-side flops without reset; one scan hop
-runs through the channel from the LMS band to a register of u_profile0 (run record route-closure-dev).
+runs through the channel from the LMS band to a register of u_profile0 (run record route-closure-dev); the
+errors run times its two core resets from the ports with latencies taken from the RTL, so a change of
+those latencies moves the resets off the correlator pass close without any run failing (run record
+mutants).
 
 ## Own checks beside the command
 

@@ -185,10 +185,14 @@ Sign-off status
 ---------------
 
 The views come from release 1.0 (commit 4f5c576, run signoff-1.0), built by ``make signoff`` from a clean
-checkout, whose sign-off and release sign-off both ended SIGNOFF PASS in both modes at every corner. The core clock's insertion delay is 2.574 ns at the slow corner (1.176
-ns fast), within the plan's 2.7 ns, and the result stream and control port budgets count from the mean
-arrival of the core and control clocks at their registers, so the chip times those ports with this
-insertion. What the block's sign-off leaves to the chip:
+checkout, whose sign-off and release sign-off both ended SIGNOFF PASS in both modes at every corner. The
+core clock's insertion delay is 2.574 ns at the slow corner (1.176 ns fast), within the plan's 2.7 ns,
+and the result stream and control port budgets count from the mean arrival of the core and control clocks
+at their registers, so the chip times those ports with this insertion. What the block's sign-off leaves to the chip:
 
 * The density rules were not run, because the block carries no fill. The chip's fill must cover it.
 * The timing models carry no on-chip variation and no shift mode (see Hand-off views).
+* Antennas on nets that cross the block's edge. The block's own nets pass its antenna check, but the LEF
+  gives the chip's router no gate or diffusion area for the block's pins, so a chip net into a block
+  input is judged without the block's gate. The chip must check those nets on the merged GDS, or put a
+  diode beside each net's block pin.

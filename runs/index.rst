@@ -26,7 +26,7 @@ eco3-freeze              f87c8e4  ECO, partial  -0.371       -0.659        +0.04
 route-closure-dev        d18c1b2  detailed rt.  +0.195 (1)   0.0 (1)       -0.256 (1) 0         0 (router)   see record
 signoff-closure          9c5a096  sign-off      -0.229       -3.783        +0.054     0         0            1.278 (routed, 58.8%)
 signoff-1.0              4f5c576  sign-off (4)  +0.181       0.0           +0.050     0         0            1.255 (routed, 58.1%)
-streamer-placement       4f5c576  global route  +0.005 (5)   0.0 (5)       met (5)    0         not run      see record
+streamer-placement       4f5c576  ECO (5)       +0.131       0.0           +0.030     0         not run      see record
 ======================== ======== ============= ============ ============= ========== ========= ============ ===========================
 
 (1) With the parasitics that sign-off extracted from the routed layout, read by the ECO stage before it
@@ -38,8 +38,9 @@ nets with fighting drivers (see the record); the figures of this row do not stan
 (4) Release 1.0: make signoff from a clean checkout of 4f5c576 in one piece (run signoff-1.0-clean), and
 signoff run --release on its layout. Both ended SIGNOFF PASS. Earlier runs of the same layout, judged at
 a77b462, are in the record.
-(5) Attempt 3 of the record (result output flops held at their pins), after repair at global route, on
-a patch to the flow of 4f5c576 that is not part of any release.
+(5) Attempt 3 of the record (result output flops held at their pins) after its two ECO rounds, with
+sign-off's extraction, on a patch to the flow of 4f5c576 that is not part of any release. Its layout
+fails sign-off's parasitics check on one open net and the core clock skew budget (see the record).
 
 Records:
 
@@ -66,5 +67,5 @@ Records:
 - signoff-1.0.rst: release 1.0, its clock changes, ECO rounds, release sign-off, own checks and hand-off
   views, with the layout picture (layout-1.0.png); runs/signoff.csv holds its recorded figures.
 - streamer-placement.rst: three attempts to place the streamer or its output stage by the result pins, two
-  of them judged at global route, with the placement picture (placement-result-flops.png) and the patches
+  of them judged at global route and one routed, with the placement picture (placement-result-flops.png) and the patches
   (streamer-placement/).

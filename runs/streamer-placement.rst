@@ -78,11 +78,40 @@ In attempt 4 the streamer was not the problem any more, but the hold repair afte
 Holding 68 flops moved the placement of the LMS band and with it the scan order and the clock tree, which
 the flow's hold repair could not meet. We did not follow this attempt further.
 
+Attempt 3, routed
+-----------------
+
+After the release run had finished, attempt 3 was taken on through detailed route and the ECO rounds
+(``make eco`` at 4 threads and 4 sign-off jobs) and judged by sign-off's parasitics, slack, electrical and
+clocks checks on each round's result:
+
+=================================== ======================= =======================
+Figure                              Release 1.0             Attempt 3
+=================================== ======================= =======================
+Setup after the ECO rounds          +0.181 ns               +0.131 ns
+Hold after the ECO rounds           +0.050 ns               +0.030 ns
+Round 1 (setup, hold)               -0.209, +0.017 ns       +0.131, -0.006 ns
+Clock skew (sign-off's figure)      0.498 ns                0.741 ns
+Port skew                           0.147 ns                0.284 ns
+Parasitics                          pass                    fail, one net open
+Electrical                          pass                    fail, 306.7 fF on
+                                                            place23606/X (at most
+                                                            300)
+=================================== ======================= =======================
+
+The router left one net of correlator column 0 partly unrouted (net26781, a repair buffer's output to
+seven gates), which neither the router's report nor the ECO rounds caught, so sign-off's parasitics check
+fails on every corner. One LMS repair buffer drives 306.7 fF against its 300 fF limit. The clock tree of
+the moved placement has 0.24 ns more skew by sign-off's measure than the release's.The project's clock tables on
+that layout (``make clock-tables`` with round 2's parasitics) fail on it: core clock skew 0.741 ns at the
+slow corner against the plan's 0.6 ns (insertion 2.656 ns against 2.7), with 23 of 24 rows passing and
+both lanes within their budgets.
+
 What was decided
 ----------------
 
 Release 1.0 keeps the placer's streamer, because its output paths meet timing with +2.45 ns and the
-attempts came after its ``make signoff`` had started. Attempt 3 is the one to take further: it meets
-setup and hold at global route, and gives the chip short output wires. It has not been routed, extracted
-or judged by sign-off, and it would move the whole placement, so the clock tree's 0.08 ns of skew margin
-must be measured again.
+attempts came after its ``make signoff`` had started. Attempt 3 gives the chip short output wires and
+meets setup and hold after the ECO rounds, but its layout fails sign-off on an open net and a capacitance
+limit, and its clock tree lost the skew margin. Taking it further needs the open net found at its cause
+in the router's run, and the core tree balanced again for the moved placement.

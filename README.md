@@ -31,8 +31,8 @@ and doc/generated/ holds their tables. The full run left runs/signoff.csv as it 
 
 Later commits change the bench, documents and run records only: the RTL, constraints and flow are
 release 1.0's. The bench's errors run now places its core resets on a correlator pass close (run record
-mutants), and three attempts to place the streamer's output stage by the result pins were judged at
-global route and not taken into the release (run record streamer-placement).
+mutants), and three attempts to place the streamer's output stage by the result pins were judged and not
+taken into the release (run record streamer-placement).
 
 The RTL is frozen (doc/plan.rst, RTL freeze) with two changes since, recorded there: the lane FIFOs' top
 Gray bit is the binary register's, and the correlator's code ring has a clock gate of its own. The outline
@@ -77,8 +77,8 @@ Open:
 - The streamer is placed in the east column, not beside the result stream pins in the south-east corner.
   Placement regions for it fail in the global placer, which gives the region a negative target density
   (run records route-closure-dev and streamer-placement). Holding its 34 output flops at their pins met
-  setup and hold at global route but was not routed or signed off. The result port paths meet timing where
-  the streamer stands (+2.45 ns on the outputs, +0.50 ns on result_tready, slow corner).
+  setup and hold after routing and the ECO rounds, but that layout had one open net and 0.741 ns of core
+  clock skew, so it was not taken. The result port paths meet timing where the streamer stands (+2.45 ns on the outputs, +0.50 ns on result_tready, slow corner).
 - 1,073 of the LMS engine's 24,290 cells (7% of its cell area) lie south of the SRAM rows in the
   correlator band, and the LMS slices' registers then span up to 0.4 ns of the clock tree each. The core
   skew of 0.519 ns leaves 0.08 ns to the plan's 0.6 ns.

@@ -39,7 +39,7 @@ flow runs by their record in runs/.
      - The first slot after power-up adapts random weights, and a clear that yields to LMS is undone by a write-back
      - high
      - Sequencer enable resets to 0, clear runs only while disabled and idle, at top priority
-     - bench ``clear`` (random SRAM contents, clear refused while enabled, first packet after a clear against the model); every bench run starts from random flop and SRAM states. Gate simulations not run yet
+     - bench ``clear`` (random SRAM contents, clear refused while enabled, first packet after a clear against the model); every bench run starts from random flop and SRAM states. The sign-off gate simulations run every bench run on the synthesized and the final netlist from three random starts and from all ones, and pass in run signoff-1.0
    * - R6
      - A lane that stops and restarts, or a persistent early slot start, completes a false midamble
      - high
@@ -95,7 +95,7 @@ as it stood and is fixed there.
      - A lane or control reset asserted asynchronously in the core collapses a register write or a FIFO read inside the setup window
      - high
      - The core takes the lane and control resets through synchronizers and applies them synchronously; the FIFO write pointer has one more synchronizer stage than the reset copy
-     - bench ``reset_min`` and ``errors``; the sign-off crossing check of the structure needs a layout and has not run yet
+     - bench ``reset_min`` and ``errors``; the sign-off crossing check of the final netlist's structure passes in run signoff-1.0
    * - S2
      - The arithmetic shift in the LMS update takes half an LSB too much per update, so the weights of a weak user drift into saturation
      - high

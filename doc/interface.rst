@@ -141,7 +141,7 @@ One packet is sent for each carrier-slot that has been adapted. A packet is 193 
 ========== ================================ =============================================================
 Word       Field                            Contents
 ========== ================================ =============================================================
-0          header                           [31:24] 0xB5, [23] overrun, [22:21] 0, [20] carrier,
+0          header                           [31:24] 0xB5, [23] overrun, [22] lost, [21] 0, [20] carrier,
                                             [19] 0, [18:16] uplink slot, [15:0] active user map
 1 to 128   weights, user u, antenna a,      [31:24] 0, [23:12] weight I, [11:0] weight Q
            word 1 + 8 u + a
@@ -152,6 +152,37 @@ Word       Field                            Contents
 result_tlast is 1 on word 192. The weights and profiles are those of all 16 users, active or not, as they
 stand in memory when the packet is read. The overrun bit says that a lane wrote the sample memory while
 this carrier-slot was reading it (STATUS.sample_overrun), so the packet's results may be wrong.
+
+Loss flag
+~~~~~~~~~
+
+The lost bit (header bit 22) is 1 when the packet does not follow on from the previous packet of the same
+carrier, so the receiver must not track across it. It is new in release 1.1 (ID[7:0] = 0x02). Release 1.0
+(ID[7:0] = 0x01) always sends 0 in this bit.
+
+Each carrier has a loss flag. The flag is set in every cycle in which one of the events below occurs, and
+it is copied into the carrier's packet entry when the sequencer queues a packet of that carrier. In that
+same cycle the flag clears, unless a setting event also occurs in that cycle. The header shows the bit as
+the entry holds it, so a packet that waits behind the other carrier's keeps the value it was queued with.
+
+============================================== ============== ===============================================
+Event                                          Carriers       Note
+============================================== ============== ===============================================
+a packet of the carrier is dropped             that carrier   queued while the carrier's entry is still held
+                                                              (STATUS.packet_dropped)
+a carrier-slot of the carrier is skipped       that carrier   the skipped carrier, not the one the sequencer
+                                                              has moved on to (STATUS.carrier_skipped)
+slot mismatch                                  both           STATUS.slot_mismatch
+either lane goes from aligned to unaligned     both           STATUS.lane0_lost or STATUS.lane1_lost
+the clear sweep runs                           both           an accepted CONTROL.clear, while
+                                                              STATUS.clearing is 1
+CONTROL.enable is 0                            both           after a core reset too, so the first packet
+                                                              of each carrier after a start reads 1
+============================================== ============== ===============================================
+
+For example, with ul_slots = 1 and result_tready held low for a subframe, carrier 0's next carrier-slot is
+skipped, and carrier 0's packet after that has lost = 1 while carrier 1's does not, unless carrier 1 was
+also dropped or skipped.
 
 Registers
 ---------
@@ -175,8 +206,10 @@ Address   Name            Access Fields                                         
 0x18      CORR_CYCLES     RO     correlation cycles of the last carrier-slot            0
 0x19      CARRIER_CYCLES  RO     cycles of the last carrier-slot                        0
 0x1A      SLOT_CYCLES     RO     sample-memory cycles of the last slot                  0
-0x1F      ID              RO     [31:16] 0xBEA5, [15:8] correlator shifts, [7:0] 0x01   constant
+0x1F      ID              RO     [31:16] 0xBEA5, [15:8] correlator shifts, [7:0] 0x02   constant
 ========= =============== ====== ====================================================== ===========
+
+ID[7:0] is the release: 0x02 for release 1.1, which has the loss flag, and 0x01 for release 1.0.
 
 CONTROL.enable starts and stops the slot sequencer. A slot in progress is finished after enable is
 cleared. CONTROL.clear and CONTROL.commit read back 1 until the action they start has been taken.

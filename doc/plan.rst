@@ -325,3 +325,41 @@ Total               64,735    962,980
 
 That is 61,068 cells without buffers, still about twice the plan's estimate. At four shifts the correlation
 takes 4,096 cycles and both carriers still fit the slot (see Cycle budget).
+
+Release 1.1: the loss flag as an ECO
+------------------------------------
+
+Release 1.1 adds the lost bit of the packet header (see the interface description, Loss flag). The uplink
+hub takes the packets but never reads STATUS, so a dropped packet, a skipped carrier-slot, a lane fault, a
+clear or a stop of the sequencer left a gap that the hub could not see. The slot number does not show the
+gap either, since a gap of a whole subframe brings back the same slot number.
+
+Release 1.0 was signed off and handed over when the change came, so we make it as a functional ECO on its
+final layout rather than a new run of the flow. Its RTL, constraints and flow scripts stay as they are, and
+make still rebuilds 1.0's final database exactly. The RTL, model and bench changes are patches in eco/eco1,
+which make applies to a copy under build/eco1/src. The change in the RTL is small:
+
+- result_streamer keeps a loss flag per carrier and a lost bit per packet entry, and puts the entry's bit
+  into header bit 22 (five new flops);
+- slot_sequencer registers the skipped carrier beside the carrier_skipped pulse, because its carrier
+  register has already moved on in that cycle (one new flop);
+- the top ORs the events of both carriers, and ID[7:0] becomes 0x02.
+
+The patched RTL goes through 1.0's synthesis settings (flow variant eco1). flow/eco1/cones.py then copies
+the fan-in cones of the six new registers, and of the four registers whose next state changes (skid_data
+and result_tdata bit 22 of the streamer, core_rdata bits 0 and 1 of the control port, which take the ID),
+from the patched netlist into 1.0's final database, down to registers and ports that both share. The old
+cones of those four registers lose their loads and are removed. Synthesis restructures unchanged logic of
+a changed module as well, so the four registers are named from the RTL change rather than found by
+comparing structure, and the sign-off equivalence check proves the whole database against the patched
+netlist.
+
+flow/eco1/patch.tcl places the new cells near the cells they join, with every 1.0 instance locked, and
+legalizes only the new ones. The new flops are scan flops. They join the core scan chain of the nearest
+1.0 flop (493 flops, 499 after), and hang on a clock leaf with spare fanout or on one added leaf buffer of
+the same cell as the leaves around it, driven from an upper net of the same branch. Fillers that give way
+to new cells are removed, and the others are put back under their own names. Only the nets whose pins
+changed are routed again. flow/eco1/round.tcl then repairs in rounds on the sign-off extraction, adding
+buffers and sizing only the ECO's own cells, while every 1.0 instance and every clock net is kept from the
+resizer. The 1.0 closure rounds could not be reused, because they start from the base layout, write into
+1.0's results, and split clock nets and move cells freely.

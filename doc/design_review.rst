@@ -116,3 +116,44 @@ as it stood and is fixed there.
      - medium
      - The profile unit and the streamer read the weights over one 48-bit bus, one SRAM per cycle
      - global route of the placement: no overflow, 135 nets in the gap (run record global-route-probe). On the 200 um gap the weight path uses the gap alone and 41 to 42% of its tracks (run record route-closure-dev); the final layout routes without overflow (run signoff-1.0)
+
+Release 1.1
+-----------
+
+The plan of the loss flag ECO (doc/plan.rst, Release 1.1) was read the same way. The bench runs named
+here are those of the ECO's patched copy (eco/eco1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - After a core reset the first packet says nothing was lost, although packets queued, dropped and skipped before the reset are gone and the lanes are unaligned for the rest of the subframe
+     - high
+     - The flag is set while CONTROL.enable is 0, so the first packet of each carrier after a core reset or a stop of the sequencer has the lost bit at 1
+     - bench ``errors``: both packets of a slot held, a core reset while carrier 0's next packet is on its way to a drop, and the first packets after the new start checked for lost = 1 against the bench's reference
+   * - E2
+     - A lane losing alignment, a slot mismatch, a clear or a stopped sequencer leaves a gap of a subframe with the lost bit at 0 and the slot numbers in order
+     - high
+     - Both flags are set by a slot mismatch, either lane losing alignment, the clear sweep and CONTROL.enable at 0
+     - bench ``lane_stop`` (lane 1 alone and then lane 0 alone stopped, the next packets against the model), ``errors`` (the packets after a slot mismatch) and ``clear`` (the first packets after an accepted clear, against the model). A clear is accepted only while the sequencer is disabled, so the clear sweep's own term cannot be told apart from the enable term at the ports
+   * - E3
+     - The closure ECO's round script starts from the base layout and writes into 1.0's results, and its repair splits clock nets, upsizes clock drivers and places with nothing locked
+     - medium
+     - The ECO has its own driver, round script and flow variant (flow/eco1), starts from 1.0's final database, and locks every 1.0 instance and keeps it and every clock net from the resizer. New flops hang on leaves with spare fanout or on one added leaf buffer
+     - the [frozen] check of the ECO's sign-off configuration, and 1.0's final database rebuilt from a clean checkout with the hashes of run signoff-1.0 (run record eco1)
+   * - E4
+     - At a skip the sequencer's carrier register already points at the next carrier, so a skip of carrier 0 would set carrier 1's flag
+     - low
+     - The sequencer registers the skipped carrier beside the skip pulse
+     - bench ``stall`` with ul_slots = 1: carrier 1 alone skipped (carrier 0's next packet reads 0), carrier 0 alone skipped (its next packet reads 1), both skipped, then drops; and the model's tests. An RTL probe that takes the carrier register at the skip fails ``stall``
+   * - E5
+     - Software cannot tell a 1.1 part, whose bit 22 means something, from a 1.0 part
+     - low
+     - ID[7:0] becomes 0x02
+     - bench ``resets``, ``reset_min``, ``core_reset_ctrl`` and ``errors`` read ID against 0x02, and ``clear`` reads every register against the model

@@ -23,7 +23,7 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   # cells of the copied cones, their ties, the added clock leaf buffer, the repair rounds' buffers and
   # the fillers in the gaps left beside them
-  "eco1_*",
+  "eco_lost_*",
   # the six new registers, scan flops on the core clock tree
   "u_streamer/lost_flag*", "u_streamer/entry_lost*", "u_streamer/header*22*", "u_sequencer/skipped_carrier*",
   # fillers of 1.0 that gave way to new cells

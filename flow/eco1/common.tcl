@@ -86,7 +86,7 @@ proc eco1_route { } {
 
 # Fillers are taken out before placement, and the gaps are filled again afterwards. A new filler that
 # stands exactly where a 1.0 filler stood, of the same cell, takes back its name, so that only the fillers
-# that gave way to new cells count as removed, and only those in their place as added (eco1_fill_*).
+# that gave way to new cells count as removed, and only those in their place as added (eco_lost_fill_*).
 proc eco1_take_fillers { } {
   set ::eco1_fillers [dict create]
   foreach inst [[ord::get_db_block] getInsts] {

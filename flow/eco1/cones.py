@@ -110,12 +110,12 @@ def write_patch(new, targets, out):
                 return f"port:{source[1]}"
             return f"pin:{source[1]}:{source[2]}"
         if bit not in net_names:
-            net_names[bit] = f"eco1_n{len(net_names)}"
+            net_names[bit] = f"eco_lost_n{len(net_names)}"
         return net_names[bit]
 
     for index, name in enumerate(sorted(cells)):
         cell = new.cells[name]
-        instance = f"eco1_g{index}"
+        instance = f"eco_lost_g{index}"
         lines.append(f"eco1_cell {instance} {cell['type']} {tcl(name)}")
         for pin in sorted(cell["connections"]):
             bits = cell["connections"][pin]

@@ -68,7 +68,7 @@ proc eco1_output_net { inst pin } {
 # register's output
 proc eco1_net { spec } {
   set block [ord::get_db_block]
-  if { [string match eco1_n* $spec] } {
+  if { [string match eco_lost_n* $spec] } {
     set net [$block findNet $spec]
     if { $net eq "NULL" } {
       set net [odb::dbNet_create $block $spec]
@@ -77,7 +77,7 @@ proc eco1_net { spec } {
   }
   if { $spec eq "const0" || $spec eq "const1" } {
     set master [expr { $spec eq "const0" ? "sg13g2_tielo" : "sg13g2_tiehi" }]
-    set name "eco1_tie[incr ::eco1_ties]"
+    set name "eco_lost_tie[incr ::eco1_ties]"
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     lappend ::eco1_added $name
     set net [odb::dbNet_create $block "${name}_net"]
@@ -123,7 +123,7 @@ proc eco1_cell { name master netlist_name } {
 # their fanout can be kept within the limit
 proc eco1_connect { name pin spec } {
   set iterm [[[ord::get_db_block] findInst $name] findITerm $pin]
-  if { [string match eco1_n* $spec] || [string match const* $spec] || [$iterm isOutputSignal] } {
+  if { [string match eco_lost_n* $spec] || [string match const* $spec] || [$iterm isOutputSignal] } {
     $iterm connect [eco1_net $spec]
     return
   }
@@ -143,7 +143,7 @@ proc eco1_load_count { net } {
 # A buffer of the copy, driven from source, that takes over loads
 proc eco1_tap { source loads } {
   set block [ord::get_db_block]
-  set name "eco1_tap[incr ::eco1_taps]"
+  set name "eco_lost_tap[incr ::eco1_taps]"
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
   lappend ::eco1_added $name
   set net [odb::dbNet_create $block "${name}_net"]
@@ -188,7 +188,7 @@ proc eco1_attach { source loads } {
     }
     if { $feed eq "NULL" } {
       foreach iterm [$source getITerms] {
-        if { [$iterm isInputSignal] && ![string match eco1_* [[$iterm getInst] getName]] } {
+        if { [$iterm isInputSignal] && ![string match eco_lost_* [[$iterm getInst] getName]] } {
           lappend group $iterm
           lappend ::eco1_moved_loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
           break
@@ -279,7 +279,7 @@ dict for {source loads} $::eco1_boundary_loads {
 }
 # Nets of the copy over the fanout limit hand groups of 7 loads to taps
 foreach net [$block getNets] {
-  if { ![string match eco1_n* [$net getName]] } {
+  if { ![string match eco_lost_n* [$net getName]] } {
     continue
   }
   while { [eco1_load_count $net] > 8 } {
@@ -423,9 +423,9 @@ if { [llength $homeless] > 0 } {
     utl::error FLW 9609 "ECO1: no upper clock net with a load to spare for the added leaf buffer."
   }
   set master [[[net_driver $leaf] getInst] getMaster]
-  set buffer [odb::dbInst_create $block $master eco1_clock_leaf]
-  lappend ::eco1_added eco1_clock_leaf
-  set leaf_net [odb::dbNet_create $block eco1_clock_leaf_net]
+  set buffer [odb::dbInst_create $block $master eco_lost_clock_leaf]
+  lappend ::eco1_added eco_lost_clock_leaf
+  set leaf_net [odb::dbNet_create $block eco_lost_clock_leaf_net]
   $leaf_net setSigType CLOCK
   [$buffer findITerm A] connect $best
   [$buffer findITerm X] connect $leaf_net
@@ -433,10 +433,10 @@ if { [llength $homeless] > 0 } {
   $buffer setPlacementStatus PLACED
   foreach inst $homeless {
     [$inst findITerm CLK] connect $leaf_net
-    lappend ::eco1_clock_record [list [$inst getName] eco1_clock_leaf_net [llength $homeless] \
+    lappend ::eco1_clock_record [list [$inst getName] eco_lost_clock_leaf_net [llength $homeless] \
       [um [eco1_distance $buffer {*}[$inst getLocation]]]]
   }
-  lappend ::eco1_clock_record [list eco1_clock_leaf [$master getName] [$best getName] [llength [eco1_loads $best]] \
+  lappend ::eco1_clock_record [list eco_lost_clock_leaf [$master getName] [$best getName] [llength [eco1_loads $best]] \
     [um $best_distance]]
 }
 foreach entry $::eco1_clock_record {
@@ -584,7 +584,7 @@ global_route -end_incremental
 global_connect
 eco1_route
 
-eco1_restore_fillers eco1_fill_
+eco1_restore_fillers eco_lost_fill_
 global_connect
 check_placement -verbose
 eco1_unlock_base

@@ -14,7 +14,7 @@ proc is_register_cell { inst } {
 load_design eco1_round.odb eco1_round.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-set tag "eco1_r$::env(ECO1_ROUND)"
+set tag "eco_lost_r$::env(ECO1_ROUND)"
 
 foreach corner {slow fast} {
   log_cmd read_spef -corner $corner $::env(ECO1_SPEF_[string toupper $corner])
@@ -67,7 +67,7 @@ close $names
 set renamed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $base_names $name] || [string match eco1_* $name] || [is_register_cell $inst]
+  if { [dict exists $base_names $name] || [string match eco_lost_* $name] || [is_register_cell $inst]
        || [[$inst getMaster] getType] eq "CORE_SPACER" } {
     continue
   }
@@ -84,7 +84,7 @@ global_route -end_incremental
 global_connect
 eco1_route
 
-eco1_restore_fillers eco1_r$::env(ECO1_ROUND)_fill_
+eco1_restore_fillers eco_lost_r$::env(ECO1_ROUND)_fill_
 global_connect
 check_placement -verbose
 foreach inst [$block getInsts] {

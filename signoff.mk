@@ -80,4 +80,4 @@ four-state-final:
 	$(MAKE) --no-print-directory four-state FOUR_STATE_NETLIST=$(FINAL_RESULTS)/6_final.v
 
 scan-flush-final:
-	$(MAKE) --no-print-directory scan-flush SCAN_DB=$(FINAL_ODB)
+	$(MAKE) --no-print-directory scan-flush SCAN_DB=$(FINAL_ODB) SCAN_CHAIN_LIST=$(FINAL_RESULTS)/scan_chains.txt

@@ -571,6 +571,49 @@ if { $length_after > 500 } {
   utl::error FLW 9608 "ECO1: the chain now holds $length_after flops, over 500."
 }
 
+# The chain list of 1.0 with the new flops after the anchor, for the scan flush
+set listing [open [file join $::env(RESULTS_DIR) .. base scan_chains.txt]]
+set lines [split [string trimright [read $listing] "\n"] "\n"]
+close $listing
+set output [open $::env(RESULTS_DIR)/scan_chains.txt w]
+puts $output "# Chains of flow/scan_stitch.tcl, with the flops that flow/eco1/patch.tcl added"
+set header -1
+set inserted 0
+foreach line $lines {
+  if { [string match "#*" $line] } {
+    continue
+  }
+  if { [regexp {^(\d+) (\S+) (\d+)$} $line -> index clock count] } {
+    set header $index
+    lappend chains [list $index $clock $count]
+  }
+  lappend body($header) $line
+  if { [string trim $line] eq [$anchor getName] } {
+    foreach inst $order {
+      lappend body($header) "  [$inst getName]"
+    }
+    set grown $header
+    incr inserted
+  }
+}
+if { $inserted != 1 } {
+  utl::error FLW 9612 "ECO1: the anchor [$anchor getName] is not once in 1.0's chain list."
+}
+foreach chain $chains {
+  lassign $chain index clock count
+  if { $index == $grown } {
+    incr count [llength $order]
+    if { $count != $length_after } {
+      utl::error FLW 9613 "ECO1: chain $index lists $count flops, but $length_after are stitched."
+    }
+  }
+  puts $output "$index $clock $count"
+  foreach line [lrange $body($index) 1 end] {
+    puts $output $line
+  }
+}
+close $output
+
 # Only the new cells move
 eco1_keep_base
 detailed_placement

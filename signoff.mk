@@ -16,6 +16,7 @@ FINAL_RESULTS  = $(ECO1_RESULTS)
 FINAL_ODB      = $(FINAL_RESULTS)/6_final.odb
 
 OWN_CHECKS = clock-tables-final clock-tables-fails lane-windows lane-windows-fails utilization utilization-fails \
+  utilization-eco1 utilization-eco1-fails \
   floorplan-check-fails four-state-final four-state-fails scan-flush-final scan-flush-fails
 
 # The run named in the generated tables of the integration notes. INTEGRATION_RUN itself is set (empty) in

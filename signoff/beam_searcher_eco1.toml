@@ -21,13 +21,11 @@ gds = "$flow/results/ihp-sg13g2/beam_searcher/$variant/6_final.gds"
 start = "$flow/results/ihp-sg13g2/beam_searcher/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  # cells of the copied cones, their ties, the added clock leaf buffer, the repair rounds' buffers and
-  # the fillers in the gaps left beside them
+  # cells of the copied cones, their ties and taps, the added clock leaf buffer and the repair rounds'
+  # buffers
   "eco_lost_*",
   # the six new registers, scan flops on the core clock tree
   "u_streamer/lost_flag*", "u_streamer/entry_lost*", "u_streamer/header*22*", "u_sequencer/skipped_carrier*",
-  # fillers of 1.0 that gave way to new cells
-  "FILLER_*",
   # the old cones of skid_data[22], result_tdata[22] and core_rdata[1:0], left without loads
   "u_control_port/_947_",
   "u_control_port/_948_",
@@ -90,7 +88,33 @@ except = [
   "u_streamer/_3191_",
   "u_streamer/_3192_",
 ]
-reason = "release 1.1 adds the loss flag (doc/plan.rst, Release 1.1): the new registers and the cones copied from the patched netlist are added, the old cones of the four registers whose next state changes are removed, and fillers make way for the new cells"
+reason = "release 1.1 adds the loss flag (doc/plan.rst, Release 1.1): the new registers and the cones copied from the patched netlist are added, the old cones of the four registers whose next state changes are removed"
+
+# Bounds of the change. The patch adds 316 cells: 299 of the copied cones, the 6 new registers, 10 taps
+# that keep 1.0 signals within the fanout limit, and the added clock leaf buffer; 84 more leave room for
+# buffers of the repair rounds. It removes the 60 cells of the four old cones, and neither moves nor
+# resizes any cell of 1.0. It changes the pins of about 460 nets (the cones, their 1.0 inputs, the
+# taps, two clock leaves and the scan chain), and the router reroutes neighbours with them: 674 nets in
+# all in the development run, so the bound is 900.
+[[goal]]
+figure = "cells_added"
+max = 400
+
+[[goal]]
+figure = "cells_removed"
+max = 60
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 900
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

@@ -13,7 +13,7 @@ ECO1_RESULTS = $(FLOW_WORK_HOME)/results/ihp-sg13g2/beam_searcher/eco1
 ECO1_PATCHES = $(ECO1_DIR)/rtl.patch $(wildcard $(ECO1_DIR)/model.patch) $(wildcard $(ECO1_DIR)/bench.patch)
 ECO1_CONFIG  = signoff/beam_searcher_eco1.toml
 
-.PHONY: eco1-src eco1-synth eco-1.0 eco1 eco1-model eco1-signoff-ci
+.PHONY: eco1-src eco1-synth eco-1.0 eco1 eco1-model eco1-signoff-ci utilization-eco1 utilization-eco1-fails
 
 # The copy is made again each time (it takes a second); the synthesis below is redone only when the
 # content of the patched RTL changes.
@@ -82,3 +82,19 @@ eco1: eco-1.0 eco1-synth
 # CI: the ECO configuration's lock, design list and bench on the patched copy
 eco1-signoff-ci: eco1-model
 	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/eco1-ci
+
+# Utilization of the ECO's final layout (fillers aside), and the check failing against a bound of 30%
+UTILIZATION_OPENROAD = openroad -no_init -no_splash -threads 1 -exit flow/eco1/utilization.tcl
+
+utilization-eco1:
+	UTILIZATION_DB=$(ECO1_RESULTS)/6_final.odb $(UTILIZATION_OPENROAD) > $(ECO1_BUILD)/utilization.log 2>&1 \
+	  || { grep -E "^(FAIL|Error)" $(ECO1_BUILD)/utilization.log; exit 1; }
+	grep "^PASS" $(ECO1_BUILD)/utilization.log
+
+utilization-eco1-fails:
+	if UTILIZATION_MAX=0.30 UTILIZATION_DB=$(ECO1_RESULTS)/6_final.odb $(UTILIZATION_OPENROAD) \
+	    > $(ECO1_BUILD)/utilization_fails.log 2>&1; then \
+	  echo "the utilization check passed a bound of 30%"; exit 1; \
+	fi
+	grep "^FAIL" $(ECO1_BUILD)/utilization_fails.log
+	echo "the utilization check failed against a bound of 30%, as it must"

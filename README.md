@@ -96,20 +96,24 @@ mutants).
 
 ## Own checks beside the command
 
-`make signoff` builds everything from a clean checkout to GDS, runs the ECO rounds (`make eco`), runs
-`signoff run --record` on the result, the project's own checks (each also seen to fail once on a bad
+`make signoff` builds release 1.0 to GDS with its ECO rounds (`make eco`), then the loss flag ECO on
+1.0's final database (`make eco1`, eco/eco1/eco1.mk), runs `signoff run --record` on the ECO's layout
+with signoff/beam_searcher_eco1.toml, the project's own checks (each also seen to fail once on a bad
 input), the generated tables of doc/integration.rst and the hand-off views (`make handoff`, each view read
-back by a tool that consumes it). The own checks are:
+back by a tool that consumes it). Each of the two layout stages is redone only when the content of its
+inputs changes. `make signoff-1.0` runs 1.0's own configuration on 1.0's layout. The own checks are:
 
 - per-lane and core clock tables from sign-off's extracted parasitics at both corners (flow/clock_tables.tcl;
   fails with a lane skew budget of 0);
 - each lane bit's setup and hold time at the pins and its margin against the hub's launch window, one
   corner per session (flow/lane_windows.tcl; fails on a late launch and on a missing SPEF);
-- utilization at the floorplan (fails against a 70% target), and the floorplan check on a database with
-  one SRAM turned;
+- utilization at the floorplan (fails against a 70% target), the floorplan check on a database with
+  one SRAM turned, and the utilization of the ECO's routed layout without fillers against the top of the
+  plan's band, 60% (flow/eco1/utilization.tcl; fails against 30%);
 - a four-state Icarus simulation of the final netlist in which no output is unknown after reset (fails on
   a netlist whose ctrl_rdata[0] flop has lost its reset);
-- the scan shift flush of every chain of the final netlist at 25 MHz (fails on a copy with a broken chain).
+- the scan shift flush of every chain of the final netlist at 25 MHz, with the chain list that the ECO
+  extended (fails on a copy with a broken chain).
 
 Not built as own checks, because the command measures them: the TopMetal2 spacing rule TM2.bR (sign-off's
 drc runs the kit's deck with its recommended rules) and clock-pin slew (its clocks check).

@@ -181,11 +181,41 @@ The generated tables of these notes come from the final layout and its sign-off 
 It needs the clock tables of the same layout (``make clock-tables-final``) and writes
 doc/generated/pins.rst, lane_windows.rst and clock_tables.rst.
 
+Release 1.1 views
+-----------------
+
+Release 1.1 changes the block by an ECO on 1.0's layout (doc/plan.rst, Release 1.1), so its views replace
+1.0's with no change at the pins. A comparison of the two releases' views (flow/eco1/compare_views.py,
+run signoff-1.1 against run signoff-1.0) gives:
+
+* The LEF is unchanged but for its first comment line, which names the database it was written from.
+* Of 998 timing arcs and pin capacitances in each timing model, 153 moved by 1 ps or more at the slow
+  corner (150 typical, 143 fast), none added or removed. The largest moves are on the result stream,
+  where the ECO's cones load result_tready behind its port buffer and read result_tvalid's register:
+
+  ================================== ============ ============ ============
+  Arc                                Slow         Typical      Fast
+  ================================== ============ ============ ============
+  result_tready setup                +66 ps       +38 ps       +22 ps
+  result_tready hold                 -44 ps       -25 ps       -15 ps
+  result_tvalid clock to output      +41 ps       +25 ps       +16 ps
+  result_tdata clock to output       +9 ps        +6 ps        +4 ps
+  scan_in setup, scan_out            +15 ps       +9 ps        +6 ps
+  core_clk min clock tree path       +11 ps       +6 ps        +4 ps
+  control port arcs                  up to 5 ps   up to 3 ps   up to 4 ps
+  ================================== ============ ============ ============
+
+The result stream's budgets of 0.0 to 3.6 ns (input) and 0.0 to 3.3 ns (output) still hold, with the
+block's own slack on those ports positive at every corner in run signoff-1.1. The chip should time the
+result stream again with the 1.1 views.
+
 Sign-off status
 ---------------
 
-The views come from release 1.0 (commit 4f5c576, run signoff-1.0), built by ``make signoff`` from a clean
-checkout, whose sign-off and release sign-off both ended SIGNOFF PASS in both modes at every corner. The
+The views come from release 1.1 (run signoff-1.1, ``make signoff`` at commit d865adf on the ECO's layout),
+whose sign-off ended SIGNOFF PASS in both modes at every corner. That run did not start from a clean
+checkout (see the README), so release 1.1 is not recorded as a release; release 1.0's views (commit
+4f5c576, run signoff-1.0) are the last recorded release's. The
 core clock's insertion delay is 2.574 ns at the slow corner (1.176 ns fast), within the plan's 2.7 ns,
 and the result stream and control port budgets count from the mean arrival of the core and control clocks
 at their registers, so the chip times those ports with this insertion. What the block's sign-off leaves to the chip:

@@ -27,6 +27,8 @@ route-closure-dev        d18c1b2  detailed rt.  +0.195 (1)   0.0 (1)       -0.25
 signoff-closure          9c5a096  sign-off      -0.229       -3.783        +0.054     0         0            1.278 (routed, 58.8%)
 signoff-1.0              4f5c576  sign-off (4)  +0.181       0.0           +0.050     0         0            1.255 (routed, 58.1%)
 streamer-placement       4f5c576  ECO (5)       +0.131       0.0           +0.030     0         not run      see record
+eco1                     d865adf  ECO (6)       +0.181       0.0           +0.050     not run   0 (router)   1.258 (routed, 58.2%)
+signoff-1.1              d865adf  sign-off (7)  +0.181       0.0           +0.050     not run   0            1.258 (routed, 58.2%)
 ======================== ======== ============= ============ ============= ========== ========= ============ ===========================
 
 (1) With the parasitics that sign-off extracted from the routed layout, read by the ECO stage before it
@@ -41,8 +43,17 @@ a77b462, are in the record.
 (5) Attempt 3 of the record (result output flops held at their pins) after its two ECO rounds, with
 sign-off's extraction, on a patch to the flow of 4f5c576 that is not part of any release. Its layout
 fails sign-off's parasitics check on one open net and the core clock skew budget (see the record).
+(6) Release 1.1's loss flag ECO on 1.0's final database: the patch and its round 0, with sign-off's
+extraction; no repair round was needed. The routing was incremental, so no global route overflow is
+reported.
+(7) make signoff at d865adf on the ECO's layout, in a checkout where 1.0 had been rebuilt from a clean
+clone of 5c611cf; SIGNOFF PASS, not a release run in one piece (see the record).
 
 Records:
+
+- eco1.rst: release 1.1's loss flag ECO on 1.0's layout: 1.0 rebuilt with its hashes, the patch, its
+  round, the [frozen] figures and the changed area (eco1-changed-area.png).
+- signoff-1.1.rst: the sign-off of the ECO's layout and its own checks.
 
 - synthesis-s8.rst: the first synthesis at eight correlator shifts, and the choice of four.
 - placement-s4.rst: placement on the banded floorplan, before and after timing repair, with the picture

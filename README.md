@@ -21,44 +21,52 @@ something.
 
 ## Status
 
-Release 1.0 is commit 4f5c576, and it is signed off. `make signoff` from a clean checkout of that commit
-ran in one piece (2 hours 35 minutes at 11 threads): the flow, the ECO rounds, the full sign-off run with
-`--record` and the kit's extra DRC rules, the own checks, the integration tables and the hand-off views.
-The sign-off run ended SIGNOFF PASS with 28 checks passed, and every own check passed. `signoff run
---release` at the same commit on that layout ended SIGNOFF PASS, with 29 checks passed and lock, frozen,
-rebuilt, levels and faults not applicable (run record signoff-1.0). The figures below come from those runs
-and doc/generated/ holds their tables. The full run left runs/signoff.csv as it was.
+Release 1.1 adds the loss flag in the packet header (header bit 22, ID[7:0] = 0x02; doc/interface.rst,
+Loss flag) as a functional ECO on release 1.0's final layout (doc/plan.rst, Release 1.1; run record eco1).
+Its layout is signed off: `make signoff` at commit d865adf ended SIGNOFF PASS with 29 checks passed on the
+ECO's layout (signoff/beam_searcher_eco1.toml), every own check passed, and `signoff run signoff/beam_searcher_eco1.toml --release` on that layout at
+commit 829dbc8 (which adds the run record and the recorded figures) ended SIGNOFF PASS with 30 checks
+passed (run record signoff-1.1). The [frozen] check against 1.0's final database passed: no port, pin, outline, placement or
+clock tree change but the listed ones, with 316 cells added, 60 removed, none moved or resized, and 674
+nets rerouted.
 
-Later commits change the bench, documents and run records only: the RTL, constraints and flow are
-release 1.0's. The bench's errors run now places its core resets on a correlator pass close (run record
-mutants), and three attempts to place the streamer's output stage by the result pins were judged and not
-taken into the release (run record streamer-placement).
+Release 1.1 is not recorded as a release, because its `make signoff` did not run in one piece from a
+clean checkout. It ran in a checkout in which release 1.0 had been rebuilt from a clean clone of commit
+5c611cf, with every database equal to run signoff-1.0's, and the stage that builds 1.0 was kept because
+its inputs' content had not changed; the key of that stage was written by hand there (run record
+signoff-1.1). One run in one piece takes about 3 hours 40 minutes at 9 threads, and did not fit.
 
-The RTL is frozen (doc/plan.rst, RTL freeze) with two changes since, recorded there: the lane FIFOs' top
-Gray bit is the binary register's, and the correlator's code ring has a clock gate of its own. The outline
-is the one set at freeze: core 2,297.76 x 1,436.40 um, die 2,317.92 x 1,456.56 um.
+Release 1.0 is commit 4f5c576, and it is signed off: `make signoff` from a clean checkout ran in one piece
+and `signoff run --release` passed (run record signoff-1.0). The RTL, constraints and flow of 1.0 are
+unchanged and locked; the ECO's changes are patches in eco/eco1, applied to a copy under build/eco1, and
+`make signoff-1.0` still signs off 1.0's configuration on 1.0's layout.
+
+The figures below come from run signoff-1.1 (make signoff at d865adf) unless a row names 1.0, and
+doc/generated/ holds its tables. The outline is the one set at freeze: core 2,297.76 x 1,436.40 um, die
+2,317.92 x 1,456.56 um.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Adaptation cycles (carrier-slot less correlation, 16 users, 4 passes) | at most 34,000 | 32,841 | signoff-1.0 (bench workload) |
-| Slot cycles (both carriers between midambles) | at most 79,488 | 73,859 | signoff-1.0 (bench workload) |
-| Setup, extracted, func and shift | no negative slack | slow +0.181 ns, typical +1.639, fast +1.981 (func); shift +25.030 | signoff-1.0 |
-| Hold, extracted, every corner, both modes | no negative slack | +0.050 ns worst (fast corner) | signoff-1.0 |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | met at every corner in both modes | signoff-1.0 |
-| Clock-pin slew, port-register skew | 150 ps at typical; 0.5 / 0.6 ns | 104.5 ps; 0.147 ns worst | signoff-1.0 |
-| Lane capture skew, insertion, D - L spread, slow / fast | 0.5, 2.7, 0.6 ns | lane 0: 0.102 / 0.058, 0.828 / 0.355, 0.137 / 0.064; lane 1: 0.064 / 0.036, 0.863 / 0.368, 0.123 / 0.045 | signoff-1.0 (own clock tables) |
-| Core clock insertion and skew, slow / fast | 2.7, 0.6 ns | insertion 2.574 / 1.176, skew 0.519 / 0.290 | signoff-1.0 (own clock tables) |
-| Lane windows at the pins, worst margin against the hub's 0.7 to 3.6 ns launch, slow / fast | not negative | setup 3.898 / 4.136 ns, hold 0.611 / 0.632 ns (per bit in doc/integration.rst) | signoff-1.0 (own lane windows) |
-| Cells at synthesis | 62,000 planned (about 31,000 in the plan), at most 1.5 times that | 65,659; 61,984 logic cells; 8,887 registers | signoff-1.0 |
-| Die area | 3,372,000 to 3,380,000 um2 | 3,376,190 um2 | signoff-1.0 |
-| Utilization | 52% at the start | 52.4% at floorplan, 58.1% routed | signoff-1.0 |
-| Scan chains | at most 500 flops, one clock each | 20 chains, at most 494 | signoff-1.0 (own scan flush) |
-| Routing | Metal1 to Metal5, no overflow | 0 overflow, 0 router violations, 0 antenna violations, 3.97 m of wire | signoff-1.0 |
-| Static IR drop | 3% per rail | VDD 0.069%, VSS 0.115% | signoff-1.0 |
-| Power on the bench workload | no limit in the locked limits | 78.8 mW (clock 38.3 mW) | signoff-1.0 |
-| DRC | clean | clean (density rules not run, see below) | signoff-1.0 |
-| LVS | clean | clean | signoff-1.0 |
-| Coverage, mutants | 90% lines and branches; 85% / 70% of mutants | 98.9% / 97.7%; 90.0% / 90.0% | signoff-1.0 |
+| Adaptation cycles (carrier-slot less correlation, 16 users, 4 passes) | at most 34,000 | 32,841 | signoff-1.1 (bench workload) |
+| Slot cycles (both carriers between midambles) | at most 79,488 | 73,859 | signoff-1.1 (bench workload) |
+| Setup, extracted, func and shift | no negative slack | slow +0.181 ns, typical +1.608, fast +1.981 (func); shift +25.030 | signoff-1.1 |
+| Hold, extracted, every corner, both modes | no negative slack | +0.050 ns worst (fast corner) | signoff-1.1 |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | met at every corner in both modes | signoff-1.1 |
+| Clock-pin slew, port-register skew | 150 ps at typical; 0.5 / 0.6 ns | 104.5 ps; 0.159 ns worst | signoff-1.1 |
+| Lane capture skew, insertion, D - L spread, slow / fast | 0.5, 2.7, 0.6 ns | lane 0: 0.102 / 0.058, 0.828 / 0.355, 0.137 / 0.064; lane 1: 0.064 / 0.036, 0.863 / 0.368, 0.123 / 0.045 | signoff-1.1 (own clock tables) |
+| Core clock insertion and skew, slow / fast | 2.7, 0.6 ns | insertion 2.574 / 1.176, skew 0.519 / 0.286 | signoff-1.1 (own clock tables) |
+| Lane windows at the pins, worst margin against the hub's 0.7 to 3.6 ns launch, slow / fast | not negative | setup 3.898 / 4.136 ns, hold 0.611 / 0.632 ns (per bit in doc/integration.rst) | signoff-1.1 (own lane windows) |
+| Cells at synthesis | 62,000 planned (about 31,000 in the plan), at most 1.5 times that | 65,757; 62,067 logic cells; 8,893 registers (patched netlist) | signoff-1.1 |
+| Die area | 3,372,000 to 3,380,000 um2 | 3,376,190 um2 | signoff-1.1 |
+| Utilization | 52% at the start | 52.4% at floorplan (1.0), 58.2% routed | signoff-1.1 |
+| Scan chains | at most 500 flops, one clock each | 20 chains, at most 499 | signoff-1.1 (own scan flush) |
+| Routing | Metal1 to Metal5, no overflow | 0 router violations, 0 antenna violations, 3.99 m of wire | signoff-1.1 |
+| Static IR drop | 3% per rail | VDD 0.069%, VSS 0.115% | signoff-1.1 |
+| Power on the bench workload | no limit in the locked limits | 78.9 mW (clock 38.4 mW) | signoff-1.1 |
+| DRC | clean | clean (density rules not run, see below) | signoff-1.1 |
+| LVS | clean | clean | signoff-1.1 |
+| Coverage, mutants | 90% lines and branches; 85% / 70% of mutants | 98.9% / 97.8%; 93.3% / 95.0% (patched copy) | signoff-1.1 |
+| ECO changes against 1.0's final database | ports, pins, outline, placement and clock tree frozen but the listed cells | 316 cells added, 60 removed, 0 moved, 0 resized, 674 nets rerouted | signoff-1.1 ([frozen]) |
 
 Closed: the specification and review table, the reference model, the RTL of every unit (frozen), the
 top-level bench (on RTL and on the final netlist in sign-off's gatesim), the rtl check against the RTL,
@@ -66,9 +74,15 @@ equivalence, structure and crossings, the mode constraints, placement, routing, 
 drop, setup and hold at every corner in both modes, electrical limits and port buffers, clock-pin slew and
 port skew, the core clock insertion and skew, power, DRC and LVS, the lane budgets at both corners, the
 lane windows at the pins, the scan chains (own flush), the hand-off views, and the record
-(runs/signoff.csv).
+(runs/signoff.csv). For release 1.1: the loss flag in the model, the patched RTL and the bench, with the
+directed runs of review findings E1 to E5 (doc/design_review.rst), the ECO on 1.0's layout with its
+[frozen] check and goals, and the sign-off of the ECO's layout (run signoff-1.1).
 
 Open:
+
+- Release 1.1 is not recorded as a release: its `make signoff` ran at d865adf in a checkout where release
+  1.0 had already been rebuilt, not in one piece from a clean checkout (see Status). Both sign-off runs
+  of the ECO's layout passed; only the one-piece run is missing.
 
 - Density: sign-off's drc check runs the kit's density rules only when the configuration asks for them
   (`[decks] density`), and those rules judge a filled layout. The block's GDS carries no metal or active
@@ -83,7 +97,17 @@ Open:
   correlator band, and the LMS slices' registers then span up to 0.4 ns of the clock tree each. The core
   skew of 0.519 ns leaves 0.08 ns to the plan's 0.6 ns.
 
-Known weaknesses: three mutants survive in the current draw (run record mutants), and at a release the two
+Known weaknesses of release 1.1, found by probes of the RTL that the bench must catch: a skip of carrier 0
+that also set carrier 1's flag cannot be seen at the ports, since carrier 0 is sent first and a carrier 0
+skip with carrier 1's entry free always follows a carrier 1 skip or drop whose flag is still set; the
+clear sweep's own term cannot be told from the enable term, since a clear is accepted only while the
+sequencer is disabled; an event in the very cycle of a queue is tested by the model's tests alone, and a
+probe that lets such an event into the entry passes every bench run. The bench's own reference counts a
+lane reset as a loss, which holds for every lane reset that the bench makes. The ECO moved four 1.0 loads
+onto its taps (two SCD pins, and the RESET_B and SCE pins of u_sequencer/queue_slot[1]), and its
+streamer flops hang on an added leaf buffer 77 um from its upper net (run record eco1).
+
+Known weaknesses of release 1.0: three mutants survive in the current draw (run record mutants), and at a release the two
 lane FIFO mutants that the extra bench run catches count as survivors too; the lane clocks are built by
 the flow's tree builder over flops placed at their pins, not hand-built trunks; the gated clock subtrees
 and the lane delays are balanced by the ECO stage after routing; the ECO's first round saw no setup

@@ -12,8 +12,8 @@ How the run was made
 The run was not one piece from a clean checkout. Its checkout was a clean clone of commit 5c611cf, in
 which ``make eco`` had rebuilt release 1.0 with the hashes of run signoff-1.0 (run record eco1). The clone
 then took the later commits, and ``make signoff`` at d865adf kept 1.0's final database, because the
-content of 1.0's inputs was unchanged (the key of the eco-1.0 stage, eco/eco1/eco1.mk, was written by
-hand in the clone, from the same command the stage runs, since the clone's ``make eco`` predates the
+content of 1.0's inputs was unchanged (the key of the eco-1.0 stage, eco/eco1/eco1.mk, was written in
+the clone with the stage's own command, since the clone's ``make eco`` predates the
 stage). It then ran the ECO from 03:29 to 03:45 (synthesis of the patched RTL, the patch, round 0 and its
 extraction), the full sign-off run with ``--record`` and the kit's extra DRC rules until 05:09 (the drc
 check took 82 minutes), the own checks, the integration tables and the hand-off views.

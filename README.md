@@ -22,19 +22,21 @@ something.
 ## Status
 
 Release 1.1 adds the loss flag in the packet header (header bit 22, ID[7:0] = 0x02; doc/interface.rst,
-Loss flag) as a functional ECO on release 1.0's final layout (doc/plan.rst, Release 1.1; run record eco1).
-Its layout is signed off: `make signoff` at commit d865adf ended SIGNOFF PASS with 29 checks passed on the
-ECO's layout (signoff/beam_searcher_eco1.toml), every own check passed, and `signoff run signoff/beam_searcher_eco1.toml --release` on that layout at
-commit 829dbc8 (which adds the run record and the recorded figures) ended SIGNOFF PASS with 30 checks
-passed (run record signoff-1.1). The [frozen] check against 1.0's final database passed: no port, pin, outline, placement or
-clock tree change but the listed ones, with 316 cells added, 60 removed, none moved or resized, and 674
-nets rerouted.
+Loss flag) as a functional ECO on release 1.0's final layout (doc/plan.rst, Release 1.1; run record
+eco1). Both sign-off runs of its layout passed: `make signoff` at commit d865adf ended SIGNOFF PASS with
+29 checks passed on the ECO's layout (signoff/beam_searcher_eco1.toml) and every own check passed, and
+`signoff run signoff/beam_searcher_eco1.toml --release` on that layout at commit 829dbc8 (which adds the
+run record and the recorded figures) ended SIGNOFF PASS with 30 checks passed (run record signoff-1.1).
+The [frozen] check against 1.0's final database passed: no port, pin, outline, placement or clock tree
+change but the listed ones, with 316 cells added, 60 removed, none moved or resized, and 674 nets
+rerouted.
 
-Release 1.1 is not recorded as a release, because its `make signoff` did not run in one piece from a
-clean checkout. It ran in a checkout in which release 1.0 had been rebuilt from a clean clone of commit
-5c611cf, with every database equal to run signoff-1.0's, and the stage that builds 1.0 was kept because
-its inputs' content had not changed; the key of that stage was written by hand there (run record
-signoff-1.1). One run in one piece takes about 3 hours 40 minutes at 9 threads, and did not fit.
+Release 1.1 is still not signed off as a release, and not recorded as one, because its `make signoff` did
+not run in one piece from a clean checkout. It ran in a checkout in which release 1.0 had been rebuilt
+from a clean clone of commit 5c611cf, with every database equal to run signoff-1.0's, and the stage that
+builds 1.0 was kept because its inputs' content had not changed; that stage's key was written there with the
+stage's own command, since that 1.0 build predates the stage (run record signoff-1.1). One run in one
+piece takes about 3 hours 40 minutes at 9 threads, and has not been run.
 
 Release 1.0 is commit 4f5c576, and it is signed off: `make signoff` from a clean checkout ran in one piece
 and `signoff run --release` passed (run record signoff-1.0). The RTL, constraints and flow of 1.0 are

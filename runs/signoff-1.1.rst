@@ -67,8 +67,14 @@ Coverage, mutants                 98.9% of lines, 97.8% of branches; 93.3% and 9
 ================================= ==================================================================
 
 The typical corner's worst setup path is result_tready into u_streamer/skid_data[20] at +1.608 ns, 31 ps
-under 1.0's worst at that corner. The ECO's cones read result_tready behind its port buffer; the path was
-not traced further. The slow and fast corners' worst paths and slacks are 1.0's.
+under 1.0's worst at that corner. The ECO's cones read result_tready behind its port buffer. Traced in the
+typical setup reports of this run and of release 1.0 (timing/func/typ_1p20V_25C/setup.rpt of each): the
+port buffer input1651 (sg13g2_buf_1) drives 13.0 fF to three pins where 1.0's drove 6.8 fF to two, and its
+delay rose from 86 to 102 ps; the six gates after it on the same path each got 1 to 7 ps slower from the
+steeper input slew, the last mux 4 ps faster: 32 ps more from the port to the D pin (1.321 against
+1.289 ns). The port's input budget starts from a register's clock arrival, 1 ps later here (1.558 against
+1.557 ns), and the capture clock arrives 2 ps later, which gives the 31 ps. The slow and fast corners'
+worst paths and slacks are 1.0's.
 
 Mutants ran on the patched copy: 28 of 30 drawn mutants caught, and 19 of 20 in control logic, with the
 survivors of 1.0 (run record mutants): the sample buffer's idle reads and u_sequencer.shadow_load never

@@ -186,7 +186,9 @@ Release 1.1 views
 
 Release 1.1 changes the block by an ECO on 1.0's layout (doc/plan.rst, Release 1.1), so its views replace
 1.0's with no change at the pins. A comparison of the two releases' views (flow/eco1/compare_views.py,
-run signoff-1.1 against run signoff-1.0) gives:
+run signoff-1.1 against run signoff-1.0) gives the list below. The release run signoff-1.1-clean wrote
+the same views: its LEF, timing models, netlists, SDC files and SPEF files equal run signoff-1.1's once
+the comment lines that name the source are left out.
 
 * The LEF is unchanged but for its first comment line, which names the database it was written from.
 * Of 998 timing arcs and pin capacitances in each timing model, 153 moved by 1 ps or more at the slow
@@ -212,10 +214,10 @@ result stream again with the 1.1 views.
 Sign-off status
 ---------------
 
-The views come from release 1.1 (run signoff-1.1, ``make signoff`` at commit d865adf on the ECO's layout),
-whose sign-off ended SIGNOFF PASS in both modes at every corner. That run did not start from a clean
-checkout (see the README), so release 1.1 is not recorded as a release; release 1.0's views (commit
-4f5c576, run signoff-1.0) are the last recorded release's. The
+The views come from release 1.1, commit c6d6a07 (run signoff-1.1-clean, ``make signoff`` from a clean
+checkout in one piece, on the ECO's layout), whose sign-off ended SIGNOFF PASS in both modes at every
+corner, as did ``signoff run --release`` at that commit. Release 1.0's views (commit 4f5c576, run
+signoff-1.0) stay with that release. The
 core clock's insertion delay is 2.574 ns at the slow corner (1.176 ns fast), within the plan's 2.7 ns,
 and the result stream and control port budgets count from the mean arrival of the core and control clocks
 at their registers, so the chip times those ports with this insertion. What the block's sign-off leaves to the chip:

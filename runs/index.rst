@@ -29,6 +29,7 @@ signoff-1.0              4f5c576  sign-off (4)  +0.181       0.0           +0.05
 streamer-placement       4f5c576  ECO (5)       +0.131       0.0           +0.030     0         not run      see record
 eco1                     d865adf  ECO (6)       +0.181       0.0           +0.050     not run   0 (router)   1.258 (routed, 58.2%)
 signoff-1.1              d865adf  sign-off (7)  +0.181       0.0           +0.050     not run   0            1.258 (routed, 58.2%)
+signoff-1.1-clean        c6d6a07  sign-off (8)  +0.181       0.0           +0.050     not run   0            1.258 (routed, 58.2%)
 ======================== ======== ============= ============ ============= ========== ========= ============ ===========================
 
 (1) With the parasitics that sign-off extracted from the routed layout, read by the ECO stage before it
@@ -48,12 +49,17 @@ extraction; no repair round was needed. The routing was incremental, so no globa
 reported.
 (7) make signoff at d865adf on the ECO's layout, in a checkout where 1.0 had been rebuilt from a clean
 clone of 5c611cf; SIGNOFF PASS, not a release run in one piece (see the record).
+(8) Release 1.1: make signoff from a clean checkout of c6d6a07 in one piece, which rebuilt 1.0 with
+signoff-1.0's hashes and gave the ECO's layout of run signoff-1.1 again, and signoff run --release at
+c6d6a07 on its layout. Both ended SIGNOFF PASS. The ECO's databases are incremental, so no global route
+overflow is reported.
 
 Records:
 
 - eco1.rst: release 1.1's loss flag ECO on 1.0's layout: 1.0 rebuilt with its hashes, the patch, its
   round, the [frozen] figures and the changed area (eco1-changed-area.png).
-- signoff-1.1.rst: the sign-off of the ECO's layout and its own checks.
+- signoff-1.1.rst: release 1.1: its run in one piece from a clean checkout and its release sign-off, the
+  earlier sign-off of the same layout, and the own checks.
 
 - synthesis-s8.rst: the first synthesis at eight correlator shifts, and the choice of four.
 - placement-s4.rst: placement on the banded floorplan, before and after timing repair, with the picture

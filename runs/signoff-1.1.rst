@@ -2,12 +2,76 @@ Sign-off of release 1.1
 =======================
 
 Release 1.1 is release 1.0 with the loss flag, made as an ECO on 1.0's final layout (run record eco1).
-``make signoff FLOW_CORES=9 SIGNOFF_JOBS=9`` at commit d865adf signed off the ECO's layout with
-signoff/beam_searcher_eco1.toml: SIGNOFF PASS, 29 checks passed, and every own check passed. This run is
-named signoff-1.1 in the docs.
+Release 1.1 is commit c6d6a07. ``make signoff FLOW_CORES=12 SIGNOFF_JOBS=12`` ran on a clean clone of it
+in one piece (run signoff-1.1-clean, below), and ``signoff run signoff/beam_searcher_eco1.toml --release``
+at c6d6a07 passed on its layout. An earlier run of the same layout, ``make signoff FLOW_CORES=9
+SIGNOFF_JOBS=9`` at commit d865adf in a checkout where 1.0 had been rebuilt first, is named signoff-1.1
+in the docs; both gave the same figures.
 
-How the run was made
---------------------
+Release run (signoff-1.1-clean)
+-------------------------------
+
+A clean clone of commit c6d6a07 under the build cache ran ``make signoff FLOW_CORES=12 SIGNOFF_JOBS=12``
+from 06:15 to 09:04 (2 hours 49 minutes) in one piece: release 1.0's flow to 06:46, its two closure ECO
+rounds to 07:10 (-0.209 ns with 1 slack item missed, then +0.181 / +0.050 ns), the ECO from 07:10 to
+07:25 (synthesis of the patched RTL, the patch, round 0 with no item missed: +0.181 / +0.050 ns), the full
+sign-off with ``--record`` and the kit's extra DRC rules to 08:48 (drc took 75 minutes), then the own
+checks, the integration tables and the hand-off views.
+
+Every database of 1.0 equals run signoff-1.0's (the first 20 hex digits of each database's SHA-1):
+synthesis 0dc15ff32e27139d5fc5, detailed placement 99be59b7c1653b48cbb2, clock tree
+61fe5efb14e9b38a15f3, routing d1c5bd6f252ee80cb436, fill 4241066fdc79be461ff0; 1.0's final database
+eco/6_final.odb has MD5 ac31a15e56d596a1aa21b37924667578. The ECO's final database eco1/6_final.odb has
+MD5 b6af42bcd73ef96f32c00967c1a9aa75 and the patched netlist eco1/1_2_yosys.v
+a346723fb49ba74ddbd1c4931a58a734, both equal to run signoff-1.1's. The sign-off report of this run differs from run signoff-1.1's in check times and in the
+GDS file's hash alone (every figure equal), and the full run left runs/signoff.csv unchanged. In
+doc/generated, only the line naming the commit changed.
+
+Sign-off of the full run::
+
+    PASS  frozen       7 of 7 items passed, 259 s
+    PASS  slack        39 of 39 items passed, 411 s
+    PASS  lvs          11 of 11 items passed, 675 s
+    PASS  mutants      2 of 2 items passed, 733 s
+    PASS  drc          3 of 3 items passed, 4511 s
+    SIGNOFF PASS beam_searcher_eco1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+The own checks all passed on the ECO's layout: clock tables 24 of 24, lane windows 4 of 4, utilization
+58.16% (at most 60%), four-state on the final netlist, scan flush 20 of 20 chains (chain 10 with 499
+flops), hand-off views 12 of 12. Each own check's run on a bad input failed, as it must (clock tables with
+a lane skew budget of 0, lane windows on a late hub launch and a missing SPEF, utilization against 70% at
+the floorplan and 30% on the ECO's layout, check_floorplan on a turned SRAM, four-state without the
+ctrl_rdata[0] reset, scan flush on a broken chain, hand-off check on a broken abstract and model).
+
+The lane windows check prints fast-corner setup margins of 4.135 ns (lane 0) and 4.164 ns (lane 1),
+while the generated table doc/generated/lane_windows.rst and the README give 4.136 and 4.163: the table's
+generator, flow/clock_table_rst.py, rounds the margins that the CSV holds to four places (4.1355 for lane
+0) a second time. Run signoff-1.1 shows the same. The 1 ps double rounding is left in the generator; it
+changes no verdict.
+
+``signoff run signoff/beam_searcher_eco1.toml --release -j 12`` then ran at c6d6a07 on that layout, from
+a second clean clone of the same commit beside the lock's folder, whose build folder is the release run's,
+so that the lock check has the lock to compare. It ended SIGNOFF PASS, 31 checks passed, with rebuilt,
+levels and faults not applicable, in 19 minutes (09:04 to 09:23)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 290 s
+            note: placement: frozen.except allows 60 changes
+            note: clock_tree: frozen.except allows 7 changes
+    PASS  slack        39 of 39 items passed, 433 s
+    PASS  drc          3 of 3 items passed, 752 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  mutants      2 of 2 items passed, 759 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: bench_correlation_cycles=4096 bench_carrier_slot_cycles=36937 bench_slot_cycles=73859 synth_cells=65757 die_area_um2=3.3762e+06 core_area_um2=3.2918e+06 cell_area_um2=1.2582e+06 wire_length_um=3.9918e+06 power_mw=78.915 period_ns=7.2338 setup_slack_ns=0.18097 hold_slack_ns=0.050399 timed_endpoints=54926 exceptions=12 excepted_endpoints=19026 max_delays_ns=75.372 adaptation_cycles=32841
+    SIGNOFF PASS beam_searcher_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+The density rules stay unrun, as for release 1.0 (README, Open).
+
+How the earlier run signoff-1.1 was made
+----------------------------------------
 
 The run was not one piece from a clean checkout. Its checkout was a clean clone of commit 5c611cf, in
 which ``make eco`` had rebuilt release 1.0 with the hashes of run signoff-1.0 (run record eco1). The clone

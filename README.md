@@ -11,7 +11,8 @@ a 138.24 MHz core, two asynchronous 122.88 MHz lanes, a 50 MHz control port and 
 
 The layout of release 1.0 (cells drawn by flow/save_image.py from the final DEF, wires left out): the
 correlator in blue, the profile unit in green, the LMS engine in red, the lanes in purple, the streamer in
-orange and the control logic in dark grey, with the eight SRAMs in yellow.
+orange and the control logic in dark grey, with the eight SRAMs in yellow. Release 1.1's ECO adds 316 cells on free
+sites of this layout and moves none; runs/eco1-changed-area.png shows the changed area (run eco1).
 
 The specification is in doc/: the plan (architecture, floorplan, clocking and the RTL freeze), the
 interface (ports, registers, packets and number formats) and the integration notes for the chip team
@@ -21,54 +22,50 @@ something.
 
 ## Status
 
-Release 1.1 adds the loss flag in the packet header (header bit 22, ID[7:0] = 0x02; doc/interface.rst,
-Loss flag) as a functional ECO on release 1.0's final layout (doc/plan.rst, Release 1.1; run record
-eco1). Both sign-off runs of its layout passed: `make signoff` at commit d865adf ended SIGNOFF PASS with
-29 checks passed on the ECO's layout (signoff/beam_searcher_eco1.toml) and every own check passed, and
-`signoff run signoff/beam_searcher_eco1.toml --release` on that layout at commit 829dbc8 (which adds the
-run record and the recorded figures) ended SIGNOFF PASS with 30 checks passed (run record signoff-1.1).
-The [frozen] check against 1.0's final database passed: no port, pin, outline, placement or clock tree
-change but the listed ones, with 316 cells added, 60 removed, none moved or resized, and 674 nets
-rerouted.
-
-Release 1.1 is still not signed off as a release, and not recorded as one, because its `make signoff` did
-not run in one piece from a clean checkout. It ran in a checkout in which release 1.0 had been rebuilt
-from a clean clone of commit 5c611cf, with every database equal to run signoff-1.0's, and the stage that
-builds 1.0 was kept because its inputs' content had not changed; that stage's key was written there with the
-stage's own command, since that 1.0 build predates the stage (run record signoff-1.1). One run in one
-piece takes about 3 hours 40 minutes at 9 threads, and has not been run.
+Release 1.1 is commit c6d6a07, and it is signed off. It adds the loss flag in the packet header (header
+bit 22, ID[7:0] = 0x02; doc/interface.rst, Loss flag) as a functional ECO on release 1.0's final layout
+(doc/plan.rst, Release 1.1; run record eco1). `make signoff FLOW_CORES=12 SIGNOFF_JOBS=12` ran on a clean
+checkout of c6d6a07 in one piece (run signoff-1.1-clean, 2 hours 49 minutes): it rebuilt release 1.0 with
+every database hash of run signoff-1.0, ran the ECO, and signed off the ECO's layout with
+signoff/beam_searcher_eco1.toml: SIGNOFF PASS with 29 checks passed, and every own check passed.
+`signoff run signoff/beam_searcher_eco1.toml --release` at c6d6a07 on that layout ended SIGNOFF PASS with
+31 checks passed, the lock among them (run record signoff-1.1). The [frozen] check against 1.0's final
+database passed: no port, pin, outline, placement or clock tree change but the listed ones, with 316
+cells added, 60 removed, none moved or resized, and 674 nets rerouted. The ECO's layout is the same
+database as that of the earlier run signoff-1.1 (make signoff at d865adf, in a checkout where 1.0 had
+been rebuilt first), and both runs gave the same figures.
 
 Release 1.0 is commit 4f5c576, and it is signed off: `make signoff` from a clean checkout ran in one piece
 and `signoff run --release` passed (run record signoff-1.0). The RTL, constraints and flow of 1.0 are
 unchanged and locked; the ECO's changes are patches in eco/eco1, applied to a copy under build/eco1, and
 `make signoff-1.0` still signs off 1.0's configuration on 1.0's layout.
 
-The figures below come from run signoff-1.1 (make signoff at d865adf) unless a row names 1.0, and
-doc/generated/ holds its tables. The outline is the one set at freeze: core 2,297.76 x 1,436.40 um, die
+The figures below come from run signoff-1.1-clean (make signoff on a clean checkout of c6d6a07, release
+1.1) unless a row names 1.0, and doc/generated/ holds its tables. The outline is the one set at freeze: core 2,297.76 x 1,436.40 um, die
 2,317.92 x 1,456.56 um.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Adaptation cycles (carrier-slot less correlation, 16 users, 4 passes) | at most 34,000 | 32,841 | signoff-1.1 (bench workload) |
-| Slot cycles (both carriers between midambles) | at most 79,488 | 73,859 | signoff-1.1 (bench workload) |
-| Setup, extracted, func and shift | no negative slack | slow +0.181 ns, typical +1.608, fast +1.981 (func); shift +25.030 | signoff-1.1 |
-| Hold, extracted, every corner, both modes | no negative slack | +0.050 ns worst (fast corner) | signoff-1.1 |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | met at every corner in both modes | signoff-1.1 |
-| Clock-pin slew, port-register skew | 150 ps at typical; 0.5 / 0.6 ns | 104.5 ps; 0.159 ns worst | signoff-1.1 |
-| Lane capture skew, insertion, D - L spread, slow / fast | 0.5, 2.7, 0.6 ns | lane 0: 0.102 / 0.058, 0.828 / 0.355, 0.137 / 0.064; lane 1: 0.064 / 0.036, 0.863 / 0.368, 0.123 / 0.045 | signoff-1.1 (own clock tables) |
-| Core clock insertion and skew, slow / fast | 2.7, 0.6 ns | insertion 2.574 / 1.176, skew 0.519 / 0.286 | signoff-1.1 (own clock tables) |
-| Lane windows at the pins, worst margin against the hub's 0.7 to 3.6 ns launch, slow / fast | not negative | setup 3.898 / 4.136 ns, hold 0.611 / 0.632 ns (per bit in doc/integration.rst) | signoff-1.1 (own lane windows) |
-| Cells at synthesis | 62,000 planned (about 31,000 in the plan), at most 1.5 times that | 65,757; 62,067 logic cells; 8,893 registers (patched netlist) | signoff-1.1 |
-| Die area | 3,372,000 to 3,380,000 um2 | 3,376,190 um2 | signoff-1.1 |
-| Utilization | 52% at the start | 52.4% at floorplan (1.0), 58.2% routed | signoff-1.1 |
-| Scan chains | at most 500 flops, one clock each | 20 chains, at most 499 | signoff-1.1 (own scan flush) |
-| Routing | Metal1 to Metal5, no overflow | 0 router violations, 0 antenna violations, 3.99 m of wire | signoff-1.1 |
-| Static IR drop | 3% per rail | VDD 0.069%, VSS 0.115% | signoff-1.1 |
-| Power on the bench workload | no limit in the locked limits | 78.9 mW (clock 38.4 mW) | signoff-1.1 |
-| DRC | clean | clean (density rules not run, see below) | signoff-1.1 |
-| LVS | clean | clean | signoff-1.1 |
-| Coverage, mutants | 90% lines and branches; 85% / 70% of mutants | 98.9% / 97.8%; 93.3% / 95.0% (patched copy) | signoff-1.1 |
-| ECO changes against 1.0's final database | ports, pins, outline, placement and clock tree frozen but the listed cells | 316 cells added, 60 removed, 0 moved, 0 resized, 674 nets rerouted | signoff-1.1 ([frozen]) |
+| Adaptation cycles (carrier-slot less correlation, 16 users, 4 passes) | at most 34,000 | 32,841 | signoff-1.1-clean (bench workload) |
+| Slot cycles (both carriers between midambles) | at most 79,488 | 73,859 | signoff-1.1-clean (bench workload) |
+| Setup, extracted, func and shift | no negative slack | slow +0.181 ns, typical +1.608, fast +1.981 (func); shift +25.030 | signoff-1.1-clean |
+| Hold, extracted, every corner, both modes | no negative slack | +0.050 ns worst (fast corner) | signoff-1.1-clean |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | met at every corner in both modes | signoff-1.1-clean |
+| Clock-pin slew, port-register skew | 150 ps at typical; 0.5 / 0.6 ns | 104.5 ps; 0.159 ns worst | signoff-1.1-clean |
+| Lane capture skew, insertion, D - L spread, slow / fast | 0.5, 2.7, 0.6 ns | lane 0: 0.102 / 0.058, 0.828 / 0.355, 0.137 / 0.064; lane 1: 0.064 / 0.036, 0.863 / 0.368, 0.123 / 0.045 | signoff-1.1-clean (own clock tables) |
+| Core clock insertion and skew, slow / fast | 2.7, 0.6 ns | insertion 2.574 / 1.176, skew 0.519 / 0.286 | signoff-1.1-clean (own clock tables) |
+| Lane windows at the pins, worst margin against the hub's 0.7 to 3.6 ns launch, slow / fast | not negative | setup 3.898 / 4.136 ns, hold 0.611 / 0.632 ns (per bit in doc/integration.rst) | signoff-1.1-clean (own lane windows) |
+| Cells at synthesis | 62,000 planned (about 31,000 in the plan), at most 1.5 times that | 65,757; 62,067 logic cells; 8,893 registers (patched netlist) | signoff-1.1-clean |
+| Die area | 3,372,000 to 3,380,000 um2 | 3,376,190 um2 | signoff-1.1-clean |
+| Utilization | 52% at the start | 52.4% at floorplan (1.0), 58.2% routed | signoff-1.1-clean |
+| Scan chains | at most 500 flops, one clock each | 20 chains, at most 499 | signoff-1.1-clean (own scan flush) |
+| Routing | Metal1 to Metal5, no overflow | 0 router violations, 0 antenna violations, 3.99 m of wire | signoff-1.1-clean |
+| Static IR drop | 3% per rail | VDD 0.069%, VSS 0.115% | signoff-1.1-clean |
+| Power on the bench workload | no limit in the locked limits | 78.9 mW (clock 38.4 mW) | signoff-1.1-clean |
+| DRC | clean | clean (density rules not run, see below) | signoff-1.1-clean |
+| LVS | clean | clean | signoff-1.1-clean |
+| Coverage, mutants | 90% lines and branches; 85% / 70% of mutants | 98.9% / 97.8%; 93.3% / 95.0% (patched copy) | signoff-1.1-clean |
+| ECO changes against 1.0's final database | ports, pins, outline, placement and clock tree frozen but the listed cells | 316 cells added, 60 removed, 0 moved, 0 resized, 674 nets rerouted | signoff-1.1-clean ([frozen]) |
 
 Closed: the specification and review table, the reference model, the RTL of every unit (frozen), the
 top-level bench (on RTL and on the final netlist in sign-off's gatesim), the rtl check against the RTL,
@@ -78,13 +75,9 @@ port skew, the core clock insertion and skew, power, DRC and LVS, the lane budge
 lane windows at the pins, the scan chains (own flush), the hand-off views, and the record
 (runs/signoff.csv). For release 1.1: the loss flag in the model, the patched RTL and the bench, with the
 directed runs of review findings E1 to E5 (doc/design_review.rst), the ECO on 1.0's layout with its
-[frozen] check and goals, and the sign-off of the ECO's layout (run signoff-1.1).
+[frozen] check and goals, and the sign-off of the ECO's layout (runs signoff-1.1 and signoff-1.1-clean).
 
 Open:
-
-- Release 1.1 is not recorded as a release: its `make signoff` ran at d865adf in a checkout where release
-  1.0 had already been rebuilt, not in one piece from a clean checkout (see Status). Both sign-off runs
-  of the ECO's layout passed; only the one-piece run is missing.
 
 - Density: sign-off's drc check runs the kit's density rules only when the configuration asks for them
   (`[decks] density`), and those rules judge a filled layout. The block's GDS carries no metal or active

@@ -33,7 +33,8 @@ signoff/beam_searcher_eco1.toml: SIGNOFF PASS with 29 checks passed, and every o
 database passed: no port, pin, outline, placement or clock tree change but the listed ones, with 316
 cells added, 60 removed, none moved or resized, and 674 nets rerouted. The ECO's layout is the same
 database as that of the earlier run signoff-1.1 (make signoff at d865adf, in a checkout where 1.0 had
-been rebuilt first), and both runs gave the same figures.
+been rebuilt first), and both runs gave the same figures. The commits after c6d6a07 change documents only: they
+record these runs (the README of c6d6a07 itself still calls 1.1 unrecorded, since the run came after it).
 
 Release 1.0 is commit 4f5c576, and it is signed off: `make signoff` from a clean checkout ran in one piece
 and `signoff run --release` passed (run record signoff-1.0). The RTL, constraints and flow of 1.0 are

@@ -148,9 +148,10 @@ Verilator, Icarus Verilog 13, KLayout, Python 3.11 and GNU make, with the IHP SG
 
     make test
 
-runs what CI runs (.ci/run calls it): the reference model's self-tests, a check that the committed test
+runs what CI runs (.ci/run calls it, with SIGNOFF_JOBS=14): the reference model's self-tests, a check that the committed test
 cases equal the generator's output, the correlator unit bench at 4, 8 and 12 shifts, `signoff run` of the
-lock, design, bench, coverage and mutation checks, the flow through detailed placement with the design and
+lock, design, bench, coverage and mutation checks, `signoff run` of the ECO configuration's lock, design
+and bench on the patched copy, the flow through detailed placement with the design and
 floorplan checks, `signoff run --early` on the placed database, the floorplan check on a database with one
 SRAM turned (where it must fail), the scan shift flush of every chain of the placed netlist and of a copy
 with a broken chain (where it must fail), and a four-state Icarus simulation of the synthesized netlist in

@@ -104,6 +104,8 @@ def lane_windows(args):
     launch = set()
     periods = {}
     clock_pins = {}
+    times = {}
+    windows = {}
     for path in args.report:
         text = read_text(path)
         corner = re.search(r"^Lane windows of \S+, corner (slow|fast) ", text, re.M)
@@ -114,10 +116,17 @@ def lane_windows(args):
             clock_pins[clock, corner.group(1)] = (load, early, late)
         for lane, period in re.findall(r"^(lane[01]), clock lane[01]_clk, period ([\d.]+) ns", text, re.M):
             periods.setdefault(lane, set()).add(float(period))
+        for lane, setup, setup_port, hold, hold_port in re.findall(
+                r"^  (lane[01]) setup time at the pins (-?[\d.]+) ns \((\S+)\), hold time (-?[\d.]+) ns \((\S+)\)$",
+                text, re.M):
+            times[lane, corner.group(1)] = (setup, setup_port, hold, hold_port)
+        for lane, early, late in re.findall(
+                r"^  (lane[01]) data may change from (-?[\d.]+) to (-?[\d.]+) ns after the rising edge", text, re.M):
+            windows[lane, corner.group(1)] = (early, late)
         for verdict, lane, corner, setup, hold, low, high in re.findall(
                 r"^(PASS|FAIL) (lane[01]) (slow|fast): setup margin (-?[\d.]+) ns, hold margin (-?[\d.]+) ns "
                 r"against a launch of ([\d.]+) to ([\d.]+) ns$", text, re.M):
-            verdicts[lane, corner] = (verdict, float(setup), float(hold))
+            verdicts[lane, corner] = (verdict, setup, hold)
             launch.add((low, high))
     if len(verdicts) != 4 or len(launch) != 1:
         raise ReportError(f"expected one verdict per lane and corner against one launch window, read {len(verdicts)}")
@@ -152,12 +161,29 @@ def lane_windows(args):
             hold = found[hold_bit]["hold_requirement_ns"]
             setup_margin = min(values["setup_margin_ns"] for values in found.values())
             hold_margin = min(values["hold_margin_ns"] for values in found.values())
-            verdict, reported_setup, reported_hold = verdicts[lane, corner]
-            if abs(reported_setup - setup_margin) > 0.0015 or abs(reported_hold - hold_margin) > 0.0015:
+            if (lane, corner) not in times or (lane, corner) not in windows:
+                raise ReportError(f"{lane} at {corner}: the report gives no setup and hold time or window")
+            verdict, reported_setup_margin, reported_hold_margin = verdicts[lane, corner]
+            reported_setup, setup_port, reported_hold, hold_port = times[lane, corner]
+            early, late = windows[lane, corner]
+            if (abs(float(reported_setup_margin) - setup_margin) > 0.0015
+                    or abs(float(reported_hold_margin) - hold_margin) > 0.0015):
                 raise ReportError(f"{lane} at {corner}: the CSV and the report disagree on the margins")
+            if (abs(float(reported_setup) - setup) > 0.0015 or abs(float(reported_hold) - hold) > 0.0015
+                    or abs(float(late) - (period - setup)) > 0.0015 or early != reported_hold):
+                raise ReportError(f"{lane} at {corner}: the CSV and the report disagree on the setup and hold time")
+            if setup_port != f"{lane}_{setup_bit}" and found[setup_bit]["setup_requirement_ns"] != found[
+                    setup_port[len(lane) + 1:]]["setup_requirement_ns"]:
+                raise ReportError(f"{lane} at {corner}: the CSV and the report disagree on the worst setup bit")
+            if hold_port != f"{lane}_{hold_bit}" and found[hold_bit]["hold_requirement_ns"] != found[
+                    hold_port[len(lane) + 1:]]["hold_requirement_ns"]:
+                raise ReportError(f"{lane} at {corner}: the CSV and the report disagree on the worst hold bit")
+            # The summary gives the check's own figures as its report prints them. The CSV holds them rounded
+            # to four places, and rounding those to three places again can differ by 1 ps (4.1355 ns).
             summary.append((
-                lane, corner, f"{setup:.3f} ({setup_bit})", f"{hold:.3f} ({hold_bit})",
-                f"{hold:.3f} to {period - setup:.3f}", f"{setup_margin:.3f}", f"{hold_margin:.3f}", verdict.lower(),
+                lane, corner, f"{reported_setup} ({setup_port[len(lane) + 1:]})",
+                f"{reported_hold} ({hold_port[len(lane) + 1:]})", f"{early} to {late}",
+                reported_setup_margin, reported_hold_margin, verdict.lower(),
             ))
 
     if len(clock_pins) != 4:

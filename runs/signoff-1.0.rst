@@ -128,7 +128,9 @@ Clock tables                24 of 24 pass. Core clock insertion 2.574 / 1.176 ns
                             (slow / fast). Lane 0: capture skew 0.102 / 0.058, insertion 0.828 / 0.355,
                             D - L spread 0.137 / 0.064. Lane 1: 0.064 / 0.036, 0.863 / 0.368, 0.123 / 0.045
 Lane windows                4 of 4 pass. Setup margin 3.898 (lane 0) and 3.951 (lane 1) ns slow, 4.136 and
-                            4.163 fast; hold margin 0.660 and 0.611 slow, 0.645 and 0.632 fast
+                            4.163 fast; hold margin 0.660 and 0.611 slow, 0.645 and 0.632 fast. The fast
+                            figures are the generated table's, rounded twice; the check itself printed
+                            4.135 and 4.164 (run record signoff-1.1)
 Utilization                 52.4% at the floorplan
 Floorplan check             fails on a database with one SRAM turned, as it must
 Four-state                  6 of 6 output groups known after reset; fails with one reset cut, as it must

@@ -43,11 +43,13 @@ a lane skew budget of 0, lane windows on a late hub launch and a missing SPEF, u
 the floorplan and 30% on the ECO's layout, check_floorplan on a turned SRAM, four-state without the
 ctrl_rdata[0] reset, scan flush on a broken chain, hand-off check on a broken abstract and model).
 
-The lane windows check prints fast-corner setup margins of 4.135 ns (lane 0) and 4.164 ns (lane 1),
-while the generated table doc/generated/lane_windows.rst and the README give 4.136 and 4.163: the table's
-generator, flow/clock_table_rst.py, rounds the margins that the CSV holds to four places (4.1355 for lane
-0) a second time. Run signoff-1.1 shows the same. The 1 ps double rounding is left in the generator; it
-changes no verdict.
+The lane windows check prints fast-corner setup margins of 4.135 ns (lane 0) and 4.164 ns (lane 1).
+The generated table doc/generated/lane_windows.rst and the README gave 4.136 and 4.163 at c6d6a07: the
+table's generator, flow/clock_table_rst.py, rounded the margins that the CSV holds to four places (4.1355
+for lane 0) a second time, and the end of the data window (7.736 against the check's 7.735 for lane 0)
+likewise. Run signoff-1.1 showed the same. After the release the generator was changed to print the
+check's own figures for the summary, cross-checked against the CSV, and the table was made again from
+this run's reports and CSVs; the figures below are the check's. No verdict changed.
 
 ``signoff run signoff/beam_searcher_eco1.toml --release -j 12`` then ran at c6d6a07 on that layout, from
 a second clean clone of the same commit beside the lock's folder, whose build folder is the release run's,
@@ -155,7 +157,7 @@ Clock tables                24 of 24 pass. Core clock insertion 2.574 / 1.176 ns
                             (slow / fast). Lane 0: capture skew 0.102 / 0.058, insertion 0.828 / 0.355,
                             D - L spread 0.137 / 0.064. Lane 1: 0.064 / 0.036, 0.863 / 0.368, 0.123 / 0.045
 Lane windows                4 of 4 pass, equal to 1.0's. Setup margin 3.898 (lane 0) and 3.951 (lane 1) ns
-                            slow, 4.136 and 4.163 fast; hold margin 0.660 and 0.611 slow, 0.645 and 0.632 fast
+                            slow, 4.135 and 4.164 fast; hold margin 0.660 and 0.611 slow, 0.645 and 0.632 fast
 Utilization                 52.4% at the floorplan; the ECO's layout 58.16% without fillers (at most 60%)
 Floorplan check             fails on a database with one SRAM turned, as it must
 Four-state                  6 of 6 output groups known after reset; fails with one reset cut, as it must

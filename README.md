@@ -33,8 +33,12 @@ signoff/beam_searcher_eco1.toml: SIGNOFF PASS with 29 checks passed, and every o
 database passed: no port, pin, outline, placement or clock tree change but the listed ones, with 316
 cells added, 60 removed, none moved or resized, and 674 nets rerouted. The ECO's layout is the same
 database as that of the earlier run signoff-1.1 (make signoff at d865adf, in a checkout where 1.0 had
-been rebuilt first), and both runs gave the same figures. The commits after c6d6a07 change documents only: they
-record these runs (the README of c6d6a07 itself still calls 1.1 unrecorded, since the run came after it).
+been rebuilt first), and both runs gave the same figures. The commits after c6d6a07 record these runs (the
+README of c6d6a07 itself still calls 1.1 unrecorded, since the run came after it), and one changes the
+generator of the lane windows table, flow/clock_table_rst.py, which rounded the check's margins a second
+time: its summary now prints the check's own figures, and doc/generated/lane_windows.rst was made again
+from run signoff-1.1-clean's reports and CSVs (fast setup margins 4.135 and 4.164 ns, as the check printed;
+before, 4.136 and 4.163). No RTL, constraint, layout or sign-off configuration changed after c6d6a07.
 
 Release 1.0 is commit 4f5c576, and it is signed off: `make signoff` from a clean checkout ran in one piece
 and `signoff run --release` passed (run record signoff-1.0). The RTL, constraints and flow of 1.0 are
@@ -55,7 +59,7 @@ The figures below come from run signoff-1.1-clean (make signoff on a clean check
 | Clock-pin slew, port-register skew | 150 ps at typical; 0.5 / 0.6 ns | 104.5 ps; 0.159 ns worst | signoff-1.1-clean |
 | Lane capture skew, insertion, D - L spread, slow / fast | 0.5, 2.7, 0.6 ns | lane 0: 0.102 / 0.058, 0.828 / 0.355, 0.137 / 0.064; lane 1: 0.064 / 0.036, 0.863 / 0.368, 0.123 / 0.045 | signoff-1.1-clean (own clock tables) |
 | Core clock insertion and skew, slow / fast | 2.7, 0.6 ns | insertion 2.574 / 1.176, skew 0.519 / 0.286 | signoff-1.1-clean (own clock tables) |
-| Lane windows at the pins, worst margin against the hub's 0.7 to 3.6 ns launch, slow / fast | not negative | setup 3.898 / 4.136 ns, hold 0.611 / 0.632 ns (per bit in doc/integration.rst) | signoff-1.1-clean (own lane windows) |
+| Lane windows at the pins, worst margin against the hub's 0.7 to 3.6 ns launch, slow / fast | not negative | setup 3.898 / 4.135 ns, hold 0.611 / 0.632 ns (per bit in doc/integration.rst) | signoff-1.1-clean (own lane windows) |
 | Cells at synthesis | 62,000 planned (about 31,000 in the plan), at most 1.5 times that | 65,757; 62,067 logic cells; 8,893 registers (patched netlist) | signoff-1.1-clean |
 | Die area | 3,372,000 to 3,380,000 um2 | 3,376,190 um2 | signoff-1.1-clean |
 | Utilization | 52% at the start | 52.4% at floorplan (1.0), 58.2% routed | signoff-1.1-clean |

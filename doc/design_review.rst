@@ -141,7 +141,7 @@ here are those of the ECO's patched copy (eco/eco1).
      - A lane losing alignment, a slot mismatch, a clear or a stopped sequencer leaves a gap of a subframe with the lost bit at 0 and the slot numbers in order
      - high
      - Both flags are set by a slot mismatch, either lane losing alignment, the clear sweep and CONTROL.enable at 0
-     - bench ``lane_stop`` (lane 1 alone and then lane 0 alone stopped, the next packets against the model), ``errors`` (the packets after a slot mismatch) and ``clear`` (the first packets after an accepted clear, against the model). A clear is accepted only while the sequencer is disabled, so the clear sweep's own term cannot be told apart from the enable term at the ports
+     - bench ``lane_stop`` (lane 1 alone and then lane 0 alone stopped, the next packets against the model), ``errors`` (the packets after a slot mismatch, and a lane reset in five trials one core cycle apart across carrier 1's queue cycle, in which exactly one of carrier 1's packet and its next packet must read 1; an RTL probe that lets an event of the queue cycle into the packet fails it, run record queue-cycle) and ``clear`` (the first packets after an accepted clear, against the model). A clear is accepted only while the sequencer is disabled, so the clear sweep's own term cannot be told apart from the enable term at the ports
    * - E3
      - The closure ECO's round script starts from the base layout and writes into 1.0's results, and its repair splits clock nets, upsizes clock drivers and places with nothing locked
      - medium

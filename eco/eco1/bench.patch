@@ -1,7 +1,26 @@
-diff -ruN a/tb/beam_searcher_tb.sv b/tb/beam_searcher_tb.sv
---- a/tb/beam_searcher_tb.sv	2026-12-26 01:26:55.955138018 +0000
-+++ b/tb/beam_searcher_tb.sv	2026-12-26 02:05:38.897845244 +0000
-@@ -191,6 +191,7 @@
+--- a/tb/beam_searcher_tb.sv	2026-12-26 11:19:06.852538987 +0000
++++ b/tb/beam_searcher_tb.sv	2026-12-26 11:28:00.472379071 +0000
+@@ -37,6 +37,10 @@
+   int slot_count = 0;
+   logic [23:0] words [SLOTS_MAX];
+ 
++  // Word slots before silent_until send nothing while the clock runs. Their words are skipped, so the
++  // slot timing stays as it was.
++  longint silent_until = -1;
++
+   // generator state
+   int period_chips = 868;
+   longint generator_word = 0;
+@@ -124,6 +128,8 @@
+           entry = (word_index < slot_count) ? words[word_index] : '0;
+         else
+           entry = generated_word();
++        if (word_index < silent_until)
++          entry = '0;
+       end
+ 
+       if (entry[20]) begin
+@@ -191,6 +197,7 @@
    localparam logic [7:0] REG_CARRIER_CYCLES = 8'h19;
    localparam logic [7:0] REG_SLOT_CYCLES = 8'h1A;
    localparam logic [7:0] REG_ID = 8'h1F;
@@ -9,7 +28,7 @@ diff -ruN a/tb/beam_searcher_tb.sv b/tb/beam_searcher_tb.sv
  
    localparam logic [31:0] STEP_RESET = 32'h0000_7654;
    localparam logic [31:0] AMPLITUDE_RESET = 32'h0000_0040;
-@@ -205,6 +206,9 @@
+@@ -205,6 +212,9 @@
    localparam real LANE_RESET_MIN_NS = 40.0;
    localparam real CTRL_RESET_MIN_NS = 40.0;
  
@@ -19,15 +38,17 @@ diff -ruN a/tb/beam_searcher_tb.sv b/tb/beam_searcher_tb.sv
    // clocks and resets
    real core_period_ns = 7.2338;
    logic core_clk = 1'b0;
-@@ -337,6 +341,38 @@
+@@ -337,6 +347,40 @@
      endcase
    endfunction
  
 +  // Lost flag reference for the runs without a case file. The bench sets a carrier's flag for each
 +  // event that it causes or knows of, and a packet takes the flag when its header is first offered.
-+  // A packet whose queue cycle may fall next to an event can read either value.
++  // A packet whose queue cycle may fall next to an event can read either value. A run that judges the
++  // lost bits itself turns the reference off.
 +  localparam int LOST_MARGIN_CYCLES = 20;
 +
++  bit lost_reference_on = 1'b1;
 +  bit lost_flag [2] = '{1'b1, 1'b1};
 +  realtime lost_time [2] = '{0.0, 0.0};
 +  bit lost_enabled = 1'b0;
@@ -58,7 +79,7 @@ diff -ruN a/tb/beam_searcher_tb.sv b/tb/beam_searcher_tb.sv
    task automatic set_reset(int which, logic level);
      case (which)
        0: core_rst_n = level;
-@@ -348,6 +384,10 @@
+@@ -348,6 +392,10 @@
        reset_rise_time[which] = $realtime;
      else
        reset_fall_time[which] = $realtime;
@@ -69,7 +90,7 @@ diff -ruN a/tb/beam_searcher_tb.sv b/tb/beam_searcher_tb.sv
    endtask
  
    task automatic reset_pulse(int which, real length_ns);
-@@ -425,10 +465,22 @@
+@@ -425,10 +473,22 @@
      end
    endtask
  
@@ -92,10 +113,12 @@ diff -ruN a/tb/beam_searcher_tb.sv b/tb/beam_searcher_tb.sv
    endtask
  
    task automatic read_register(logic [7:0] address, output logic [31:0] data);
-@@ -518,12 +570,22 @@
+@@ -518,12 +578,24 @@
      if (!expect_packets) begin
        if (!accept_any_packets)
          fail($sformatf("unexpected result packet, header %08h", packet_word[0]));
++      else if (!lost_reference_on)
++        $display("packet %0d, header %08h", packet_count, packet_word[0]);
 +      else if (packet_word[0][22] === packet_lost)
 +        $display("packet %0d lost bit %0d, as the bench's reference gives", packet_count, packet_lost);
 +      else if (packet_lost_unsure)
@@ -115,7 +138,7 @@ diff -ruN a/tb/beam_searcher_tb.sv b/tb/beam_searcher_tb.sv
        for (int w = 0; w < PACKET_WORDS; w++) begin
          if (packet_word[w] !== expected[base + w]) begin
            bad++;
-@@ -538,7 +600,8 @@
+@@ -538,7 +610,8 @@
          fail($sformatf("result packet %0d (header %08h) has %0d mismatching words", packet_count, packet_word[0],
                         bad));
        else
@@ -125,7 +148,7 @@ diff -ruN a/tb/beam_searcher_tb.sv b/tb/beam_searcher_tb.sv
      end
      packet_count++;
    endfunction
-@@ -563,8 +626,10 @@
+@@ -563,8 +636,10 @@
      end else if (sink_judge && core_rst_prev) begin
        if (held && !(result_tvalid && result_tdata === held_data && result_tlast === held_last))
          fail("result stream word changed or withdrawn while result_tready was 0");
@@ -137,7 +160,7 @@ diff -ruN a/tb/beam_searcher_tb.sv b/tb/beam_searcher_tb.sv
        if (result_tvalid && ready) begin
          if (word_count < PACKET_WORDS)
            packet_word[word_count] = result_tdata;
-@@ -685,7 +750,7 @@
+@@ -685,7 +760,7 @@
      bit ended;
      longint end_time;
      expect_packets = 1'b1;
@@ -146,7 +169,7 @@ diff -ruN a/tb/beam_searcher_tb.sv b/tb/beam_searcher_tb.sv
  
      end_time = longint'(params[2]);
      for (int e = 0; e < event_count; e++)
-@@ -907,7 +972,7 @@
+@@ -907,7 +982,7 @@
      check_register(REG_CORR_CYCLES, 32'h0, 32'hFFFF_FFFF, what);
      check_register(REG_CARRIER_CYCLES, 32'h0, 32'hFFFF_FFFF, what);
      check_register(REG_SLOT_CYCLES, 32'h0, 32'hFFFF_FFFF, what);
@@ -155,7 +178,7 @@ diff -ruN a/tb/beam_searcher_tb.sv b/tb/beam_searcher_tb.sv
    endtask
  
    task automatic check_id();
-@@ -915,8 +980,10 @@
+@@ -915,8 +990,10 @@
      read_register(REG_ID, id);
      $display("control read: acknowledge after %0.0f ns, acknowledge low after %0.0f ns", xfer_ack_time - xfer_req_time,
               xfer_end_time - xfer_req_time);
@@ -168,7 +191,7 @@ diff -ruN a/tb/beam_searcher_tb.sv b/tb/beam_searcher_tb.sv
    endtask
  
    // processing set with values unlike the reset values
-@@ -1317,8 +1384,10 @@
+@@ -1317,8 +1394,10 @@
    // CLOSE_EDGE + 128 p, counted from the edge that starts the correlation
    localparam longint CLOSE_EDGE = 131;
  
@@ -181,7 +204,7 @@ diff -ruN a/tb/beam_searcher_tb.sv b/tb/beam_searcher_tb.sv
    endfunction
  
    // processing set, committed with the enable bit as given
-@@ -1374,11 +1443,19 @@
+@@ -1374,11 +1453,19 @@
    endtask
  
    task automatic check_header(int index, logic [31:0] expected_header, string what);
@@ -205,7 +228,7 @@ diff -ruN a/tb/beam_searcher_tb.sv b/tb/beam_searcher_tb.sv
    endtask
  
    // After a clear only the active users change, so the rest must hold the initial weights and zero profiles.
-@@ -1455,6 +1532,8 @@
+@@ -1455,9 +1542,11 @@
      realtime midamble_done;
      int first;
      int partial;
@@ -213,8 +236,12 @@ diff -ruN a/tb/beam_searcher_tb.sv b/tb/beam_searcher_tb.sv
 +    logic [31:0] status;
      longint packet_edge;
  
-     watchdog_ns = 5.0e6;
-@@ -1483,13 +1562,14 @@
+-    watchdog_ns = 5.0e6;
++    watchdog_ns = 1.1e7;
+     setup_done = 1'b1;
+     accept_any_packets = 1'b1;
+     keep_packet_words = 1'b1;
+@@ -1483,13 +1572,14 @@
      wait_slot(1);
      check_register(REG_STATUS, 32'h3, 32'hFFFF_FFFF, "lanes aligned at the first subframe boundary");
      wait_packets(2, 300.0, "slot before the mismatch");
@@ -231,7 +258,7 @@ diff -ruN a/tb/beam_searcher_tb.sv b/tb/beam_searcher_tb.sv
      write_register(REG_STATUS, 32'h0000_1000);
      check_register(REG_STATUS, 32'h3, 32'hFFFF_FFFF, "after clearing slot_mismatch");
      wait_midamble(3, midamble_done);
-@@ -1498,8 +1578,8 @@
+@@ -1498,8 +1588,8 @@
        fail($sformatf("%0d packets by the slot after the mismatch, expected 4", packet_count));
      else if (packet_start[2] < midamble_done)
        fail("a packet of the mismatched slot was sent");
@@ -242,7 +269,7 @@ diff -ruN a/tb/beam_searcher_tb.sv b/tb/beam_searcher_tb.sv
      wait_idle("after the slot after the mismatch");
      write_register(REG_CONTROL, 32'h0);
  
-@@ -1512,6 +1592,7 @@
+@@ -1512,6 +1602,7 @@
      core_clock_held = 1'b0;
      core_cycles(150);
      check_register(REG_STATUS, 32'h0000_0F00, 32'hFFFF_FFFF, "after the core clock stop");
@@ -250,7 +277,7 @@ diff -ruN a/tb/beam_searcher_tb.sv b/tb/beam_searcher_tb.sv
      write_register(REG_STATUS, 32'h0000_0F00);
      check_register(REG_STATUS, 32'h0000_0000, 32'hFFFF_FFFF, "after clearing the lane flags");
      wait_half_period();
-@@ -1537,10 +1618,12 @@
+@@ -1537,10 +1628,12 @@
      check_register(REG_STATUS, 32'h0000_2007, 32'hFFFF_FFF7, "processing of the pending slot 1");
      write_register(REG_CONTROL, 32'h0);
      wait_packets(first + 4, 300.0, "pending slot 1");
@@ -267,7 +294,7 @@ diff -ruN a/tb/beam_searcher_tb.sv b/tb/beam_searcher_tb.sv
      wait_idle("after the pending slot");
      if (packet_count != first + 4)
        fail($sformatf("%0d packets for slot 0 and the pending slot 1, expected 4", packet_count - first));
-@@ -1555,8 +1638,8 @@
+@@ -1555,8 +1648,8 @@
      first = packet_count;
      wait_packets(first + 2, 600.0, "reference slot");
      write_register(REG_CONTROL, 32'h0);
@@ -278,7 +305,7 @@ diff -ruN a/tb/beam_searcher_tb.sv b/tb/beam_searcher_tb.sv
      check_cleared_users(first, MAP_DETERMINISM[15:0], "reference slot");
      check_cleared_users(first + 1, MAP_DETERMINISM[15:0], "reference slot");
      reference = new[2 * PACKET_WORDS];
-@@ -1631,6 +1714,48 @@
+@@ -1631,6 +1724,50 @@
        fail($sformatf("%0d packets after the core reset in a packet, expected 2", packet_count - first));
      compare_packets(first, reference, "first slot after the core reset in a packet");
      $display("packet cut after %0d words", partial);
@@ -324,6 +351,128 @@ diff -ruN a/tb/beam_searcher_tb.sv b/tb/beam_searcher_tb.sv
 +                 "first slot after the core reset with packets held");
 +    check_header(first + 1, header_word(1'b0, 1'b1, 1'b1, 0, MAP_DETERMINISM[15:0]),
 +                 "first slot after the core reset with packets held");
++
++    queue_cycle_sweep();
      finish_run();
    endtask
  
+@@ -1690,6 +1827,119 @@
+     finish_run();
+   endtask
+ 
++  // Lost flag in the queue cycle
++  //
++  // A lane reset makes its lane lose alignment, which sets both flags in one core cycle. If that cycle
++  // comes before the cycle in which carrier 1's packet is queued, the packet takes the flag. Otherwise the
++  // flag stays set for carrier 1's next packet. Exactly one of the two must read 1, whichever cycle the
++  // reset reaches the core in. We see neither cycle, but carrier 1 is queued a fixed number of core cycles
++  // after carrier 0, so we time the reset from carrier 0's header and move it by one core cycle per trial,
++  // from before carrier 1's queue cycle to after it.
++  localparam int QUEUE_TRIALS = 5;
++  localparam int QUEUE_LEAD_FIRST = 8;
++  localparam int QUEUE_QUIET_CYCLES = 14;
++  localparam int QUEUE_QUIET_WORDS = 8;
++
++  // core edges counted at the falling edge on which the next header is offered, after a gap
++  task automatic wait_header(output longint header_edge);
++    @(negedge core_clk iff !result_tvalid);
++    @(negedge core_clk iff result_tvalid);
++    header_edge = core_edges;
++  endtask
++
++  task automatic check_lost(int index, bit carrier, bit lost, string what);
++    if (index >= packet_count)
++      fail($sformatf("%s: packet %0d missing", what, index));
++    else if (packet_header[index][20] !== carrier)
++      fail($sformatf("%s: packet %0d is of carrier %0d, expected %0d", what, index, packet_header[index][20],
++                     carrier));
++    else if (packet_header[index][22] !== lost)
++      fail($sformatf("%s: packet %0d of carrier %0d has lost bit %0d, expected %0d", what, index, carrier,
++                     packet_header[index][22], lost));
++  endtask
++
++  task automatic queue_cycle_sweep();
++    longint carrier0_edge;
++    longint carrier1_edge;
++    longint queue_distance;
++    longint reset_edge;
++    int first;
++    int taken_count;
++    int next_count;
++
++    // Enable set once and never cleared, one uplink slot so that no slot mismatch can come, and the
++    // stream always ready, so no packet is dropped or skipped. Both flags are set while disabled.
++    $display("loss of alignment around carrier 1's queue cycle");
++    wait_idle("before the queue cycle sweep");
++    lost_reference_on = 1'b0;
++    write_register(REG_CONTROL, 32'h0);
++    write_errors_set(32'h0000_0001, MAP_DETERMINISM, 1'b1);
++
++    // first slot
++    first = packet_count;
++    wait_header(carrier0_edge);
++    wait (packet_count == first + 1);
++    wait_header(carrier1_edge);
++    wait_packets(first + 2, 100.0, "first slot of the sweep");
++    check_lost(first, 1'b0, 1'b1, "first slot of the sweep");
++    check_lost(first + 1, 1'b1, 1'b1, "first slot of the sweep");
++    queue_distance = carrier1_edge - carrier0_edge;
++    $display("carrier 1's header offered %0d core cycles after carrier 0's", queue_distance);
++
++    // The reset lane aligns again at the second slot start after the reset, since the first comes less
++    // than 864 chips after it, so carrier 1's next packet is two slots on.
++    taken_count = 0;
++    next_count = 0;
++    for (int k = 0; k < QUEUE_TRIALS; k++) begin
++      int lead;
++      int lane;
++      bit taken;
++      bit next;
++      string what;
++      lead = QUEUE_LEAD_FIRST - k;
++      lane = k % 2;
++      what = $sformatf("lane %0d reset %0d cycles before carrier 1's header", lane, lead);
++      first = packet_count;
++      wait_header(carrier0_edge);
++      reset_edge = carrier0_edge + queue_distance - longint'(lead);
++
++      // A word still in the FIFO when the reset falls reads back as an error, which can take the lane out
++      // of alignment a cycle before the reset itself does. We keep the lane quiet around the reset.
++      wait (core_edges == reset_edge - QUEUE_QUIET_CYCLES);
++      if (lane == 0)
++        u_lane0.silent_until = u_lane0.word_index + QUEUE_QUIET_WORDS;
++      else
++        u_lane1.silent_until = u_lane1.word_index + QUEUE_QUIET_WORDS;
++      wait (core_edges == reset_edge);
++      #(core_period_ns / 4.0);
++      reset_pulse(lane + 1, LANE_RESET_MIN_NS);
++
++      wait_packets(first + 4, 700.0, what);
++      if (packet_count < first + 4)
++        break;
++      check_lost(first, 1'b0, 1'b0, what);
++      check_lost(first + 2, 1'b0, 1'b1, what);
++      if (packet_header[first + 1][20] !== 1'b1 || packet_header[first + 3][20] !== 1'b1) begin
++        fail($sformatf("%s: packets %0d and %0d are not both of carrier 1", what, first + 1, first + 3));
++        continue;
++      end
++      taken = packet_header[first + 1][22];
++      next = packet_header[first + 3][22];
++      if (taken && next)
++        fail($sformatf("%s: carrier 1's packet and its next packet both have lost bit 1 for one loss of alignment",
++                       what));
++      else if (!taken && !next)
++        fail($sformatf("%s: neither carrier 1's packet nor its next packet has lost bit 1", what));
++      else
++        $display("%s: lost bit %0d, next packet %0d", what, taken, next);
++      taken_count += taken && !next;
++      next_count += !taken && next;
++    end
++    if (taken_count == 0 || next_count == 0)
++      fail($sformatf("resets before carrier 1's queue cycle %0d, after it %0d: the trials do not straddle it",
++                     taken_count, next_count));
++  endtask
++
+   // Run selection and watchdog
+   initial begin
+     if (!$value$plusargs("test=%s", test_name)) begin

@@ -101,8 +101,10 @@ Known weaknesses of release 1.1, found by probes of the RTL that the bench must 
 that also set carrier 1's flag cannot be seen at the ports, since carrier 0 is sent first and a carrier 0
 skip with carrier 1's entry free always follows a carrier 1 skip or drop whose flag is still set; the
 clear sweep's own term cannot be told from the enable term, since a clear is accepted only while the
-sequencer is disabled; an event in the very cycle of a queue is tested by the model's tests alone, and a
-probe that lets such an event into the entry passes every bench run. The bench's own reference counts a
+sequencer is disabled; the bench moves a loss of alignment across carrier 1's queue cycle alone (the
+errors run, run record queue-cycle), so a fault in carrier 0's entry alone at its queue cycle passes every
+bench run, and the sweep depends on today's latency from a lane reset to the loss, within two core cycles
+(the run fails, saying so, if its trials no longer fall on both sides). The bench's own reference counts a
 lane reset as a loss, which holds for every lane reset that the bench makes. The ECO moved four 1.0 loads
 onto its taps (two SCD pins, and the RESET_B and SCE pins of u_sequencer/queue_slot[1]), and its
 streamer flops hang on an added leaf buffer 77 um from its upper net (run record eco1).

@@ -60,6 +60,8 @@ Records:
   round, the [frozen] figures and the changed area (eco1-changed-area.png).
 - signoff-1.1.rst: release 1.1: its run in one piece from a clean checkout and its release sign-off, the
   earlier sign-off of the same layout, and the own checks.
+- queue-cycle.rst: after release 1.1, the ECO bench's sweep of a loss of alignment across carrier 1's
+  queue cycle, the probe that it catches, and the ECO configuration's function checks with it.
 
 - synthesis-s8.rst: the first synthesis at eight correlator shifts, and the choice of four.
 - placement-s4.rst: placement on the banded floorplan, before and after timing repair, with the picture

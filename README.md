@@ -38,7 +38,11 @@ README of c6d6a07 itself still calls 1.1 unrecorded, since the run came after it
 generator of the lane windows table, flow/clock_table_rst.py, which rounded the check's margins a second
 time: its summary now prints the check's own figures, and doc/generated/lane_windows.rst was made again
 from run signoff-1.1-clean's reports and CSVs (fast setup margins 4.135 and 4.164 ns, as the check printed;
-before, 4.136 and 4.163). No RTL, constraint, layout or sign-off configuration changed after c6d6a07.
+before, 4.136 and 4.163). A later commit, b24c65f, adds to the ECO copy's bench (eco/eco1/bench.patch):
+its errors run now moves a loss of alignment across carrier 1's queue cycle and catches an RTL probe that
+passed every run of the release's bench (run record queue-cycle, with design, bench, coverage, mutants
+and gatesim of the ECO configuration passing at b24c65f). The figures below come from the release's
+bench. No RTL, constraint, layout or sign-off configuration changed after c6d6a07.
 
 Release 1.0 is commit 4f5c576, and it is signed off: `make signoff` from a clean checkout ran in one piece
 and `signoff run --release` passed (run record signoff-1.0). The RTL, constraints and flow of 1.0 are
@@ -101,8 +105,8 @@ Known weaknesses of release 1.1, found by probes of the RTL that the bench must 
 that also set carrier 1's flag cannot be seen at the ports, since carrier 0 is sent first and a carrier 0
 skip with carrier 1's entry free always follows a carrier 1 skip or drop whose flag is still set; the
 clear sweep's own term cannot be told from the enable term, since a clear is accepted only while the
-sequencer is disabled; the bench moves a loss of alignment across carrier 1's queue cycle alone (the
-errors run, run record queue-cycle), so a fault in carrier 0's entry alone at its queue cycle passes every
+sequencer is disabled; since b24c65f the bench moves a loss of alignment across carrier 1's queue cycle
+alone (the errors run, run record queue-cycle), so a fault in carrier 0's entry alone at its queue cycle passes every
 bench run, and the sweep depends on today's latency from a lane reset to the loss, within two core cycles
 (the run fails, saying so, if its trials no longer fall on both sides). The bench's own reference counts a
 lane reset as a loss, which holds for every lane reset that the bench makes. The ECO moved four 1.0 loads

@@ -8,7 +8,7 @@ SIGNOFF_JOBS ?= 8
 .PHONY: test ci model cases-check signoff-ci early
 
 # Everything CI runs, in order
-ci: model cases-check correlator-bench signoff-ci eco1-signoff-ci ci-flow early floorplan-check-fails scan-flush scan-flush-fails four-state four-state-fails
+ci: model cases-check correlator-bench signoff-ci ci-flow early floorplan-check-fails scan-flush scan-flush-fails four-state four-state-fails
 	@echo "ci: all stages passed"
 
 test: ci
@@ -38,4 +38,3 @@ include flow/clock_tables.mk
 include flow/lane_windows.mk
 include flow/handoff.mk
 include signoff.mk
-include eco/eco1/eco1.mk

@@ -7,25 +7,23 @@
 # runs the kit's deck with the recommended rules; the log shows 'Executing rule TM2.bR') and clock-pin slew
 # (its clocks check). The SDC sets no clock slew limit of its own.
 
-# The layout signed off is release 1.1's, the first ECO's on release 1.0 (eco/eco1/eco1.mk); 1.0's own
-# configuration stays runnable on 1.0's layout (make signoff-1.0)
-SIGNOFF_CONFIG ?= signoff/beam_searcher_eco1.toml
-SIGNOFF_OUT   ?= build/signoff/beam_searcher_eco1
+# The layout signed off is the routed base after its ECO rounds (make eco)
+SIGNOFF_CONFIG ?= $(CONFIG)
+SIGNOFF_OUT   ?= build/signoff/beam_searcher
 SIGNOFF_SPEF   = $(SIGNOFF_OUT)/parasitics
-FINAL_RESULTS  = $(ECO1_RESULTS)
+FINAL_RESULTS  = $(ECO_RESULTS)
 FINAL_ODB      = $(FINAL_RESULTS)/6_final.odb
 
 OWN_CHECKS = clock-tables-final clock-tables-fails lane-windows lane-windows-fails utilization utilization-fails \
-  utilization-eco1 utilization-eco1-fails \
   floorplan-check-fails four-state-final four-state-fails scan-flush-final scan-flush-fails
 
 # The run named in the generated tables of the integration notes. INTEGRATION_RUN itself is set (empty) in
 # flow/lane_windows.mk, which is read first, so make signoff passes this name instead.
 SIGNOFF_RUN_NAME ?= make signoff of commit $(shell git rev-parse --short HEAD 2>/dev/null)
 
-.PHONY: signoff signoff-command signoff-1.0 signoff-own $(OWN_CHECKS)
+.PHONY: signoff signoff-command signoff-own $(OWN_CHECKS)
 
-signoff: eco1
+signoff: eco
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-command || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
@@ -43,12 +41,6 @@ signoff-command:
 	mkdir -p $(dir $(SIGNOFF_OUT))
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D flow=$(FLOW_WORK_HOME) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) \
 	  2>&1 | tee $(SIGNOFF_OUT).log
-
-# Release 1.0's configuration on 1.0's layout, which the ECO only reads
-signoff-1.0: eco
-	mkdir -p build/signoff
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) -D flow=$(FLOW_WORK_HOME) --out build/signoff/beam_searcher \
-	  2>&1 | tee build/signoff/beam_searcher.log
 
 signoff-own:
 	@status=0; failed=""; \

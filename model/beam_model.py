@@ -22,6 +22,7 @@ The unit cases of the correlator are in tests/cases/correlator/: samples.hex (12
 """
 
 import heapq
+import math
 
 CHIPS_PER_SLOT = 864
 MIDAMBLE_FIRST_CHIP = 368
@@ -34,7 +35,7 @@ WORD_GAP_LIMIT = 64
 CORE_CYCLES_PER_LANE_CYCLE = 1.125
 
 INITIAL_WEIGHT = (256, 0)
-ID_VALUE = 0xBEA50001
+ID_VALUE = 0xBEA50002
 
 CONTROL = 0x00
 STATUS = 0x01
@@ -260,8 +261,9 @@ def process_carrier_slot(memories, shadow, carrier, slot, samples):
 
 # Packets
 
-def packet_words(memories, carrier, slot, user_map, overrun=False):
-    words = [(HEADER_TAG << 24) | (int(overrun) << 23) | (carrier << 20) | (slot << 16) | user_map]
+def packet_words(memories, carrier, slot, user_map, overrun=False, lost=False):
+    words = [(HEADER_TAG << 24) | (int(overrun) << 23) | (int(lost) << 22) | (carrier << 20) | (slot << 16)
+             | user_map]
     for u in range(USERS):
         for w_re, w_im in memories.weights[carrier, slot, u]:
             words.append(((w_re & 0xFFF) << 12) | (w_im & 0xFFF))
@@ -278,10 +280,11 @@ def packet_words(memories, carrier, slot, user_map, overrun=False):
 class LaneReceiver:
     """Alignment, slot numbering and midamble capture of one lane, driven word by word in core time."""
 
-    def __init__(self, lane, sample_memory, status):
+    def __init__(self, lane, sample_memory, status, on_lost=None):
         self.lane = lane
         self.sample_memory = sample_memory
         self.status = status
+        self.on_lost = on_lost
         self.reset()
         self.wrote = False
 
@@ -296,6 +299,8 @@ class LaneReceiver:
     def lose(self, time):
         if self.aligned:
             self.status.set("lane%d_lost" % self.lane)
+            if self.on_lost is not None:
+                self.on_lost(time)
         self.aligned = False
         self.window_writes = 0
 
@@ -368,6 +373,47 @@ class Status:
         self.sticky &= ~(mask & STICKY_MASK)
 
 
+# Loss flags
+
+class LossFlags:
+    """The lost flag of each carrier, in core cycles.
+
+    A queued packet takes the events of the cycles before its queue cycle. An event in the queue cycle
+    itself stays in the flag for the carrier's next packet.
+    """
+
+    def __init__(self):
+        self.first = [-math.inf, -math.inf]
+        self.last = [-math.inf, -math.inf]
+
+    def set(self, time, carrier):
+        cycle = math.floor(time)
+        if self.first[carrier] is None:
+            self.first[carrier] = self.last[carrier] = cycle
+        else:
+            self.first[carrier] = min(self.first[carrier], cycle)
+            self.last[carrier] = max(self.last[carrier], cycle)
+
+    def set_both(self, time):
+        for carrier in range(2):
+            self.set(time, carrier)
+
+    def is_set(self, carrier):
+        return self.first[carrier] is not None
+
+    def take(self, time, carrier):
+        """Value of a packet queued at this time; the flag keeps only events of the queue cycle."""
+        cycle = math.floor(time)
+        if self.first[carrier] is None:
+            return False
+        taken = self.first[carrier] < cycle
+        if self.last[carrier] >= cycle:
+            self.first[carrier] = self.last[carrier] = cycle
+        else:
+            self.first[carrier] = self.last[carrier] = None
+        return taken
+
+
 # Timing assumptions
 
 class Timing:
@@ -410,7 +456,8 @@ class Block:
         self.memories = memories if memories is not None else Memories()
         self.status = Status()
         self.sample_memory = [[[(0, 0)] * MIDAMBLE_CHIPS for _ in range(ANTENNAS)] for _ in range(2)]
-        self.lanes = [LaneReceiver(lane, self.sample_memory, self.status) for lane in range(2)]
+        self.lost = LossFlags()
+        self.lanes = [LaneReceiver(lane, self.sample_memory, self.status, self.lost.set_both) for lane in range(2)]
         self.registers = dict(REGISTER_RESET)
         self.enable = False
         self.commit_pending = False
@@ -498,6 +545,7 @@ class Block:
         self.pending = [None, None]
         if first != second:
             self.status.set("slot_mismatch")
+            self.lost.set_both(time)
             return
         self.busy = True
         self.reading_since = time
@@ -507,6 +555,7 @@ class Block:
         entry = self.entries[carrier]
         if entry is not None and entry["slot"] == slot:
             self.status.set("carrier_skipped")
+            self.lost.set(time, carrier)
             self.log.append((time, "carrier-slot (%d, %d) skipped" % (carrier, slot)))
             self.carrier_end(time, carrier, slot, None)
             return
@@ -534,10 +583,18 @@ class Block:
 
     def queue_packet(self, time, packet):
         carrier = packet["carrier"]
+        for lane in self.lanes:
+            lane.watchdog(time)
         if self.entries[carrier] is not None:
             self.status.set("packet_dropped")
+            self.lost.set(time, carrier)
             self.log.append((time, "packet (%d, %d) dropped" % (carrier, packet["slot"])))
             return
+        packet["lost"] = self.lost.take(time, carrier)
+
+        # a disabled sequencer sets the flag in the queue cycle too
+        if not self.enable:
+            self.lost.set(time, carrier)
         self.entries[carrier] = packet
         self.start_sending(time)
 
@@ -547,7 +604,8 @@ class Block:
         for carrier in range(2):
             if self.entries[carrier] is not None:
                 packet = self.entries[carrier]
-                packet["words"] = packet_words(self.memories, carrier, packet["slot"], packet["map"])
+                packet["words"] = packet_words(self.memories, carrier, packet["slot"], packet["map"],
+                                               lost=packet["lost"])
                 packet["remaining"] = float(PACKET_WORDS)
                 packet["since"] = time
                 self.sending = carrier
@@ -586,6 +644,10 @@ class Block:
     def register_write(self, time, address, data):
         if address == CONTROL:
             enable = bool(data & 1)
+
+            # the write's own cycle still has the old enable
+            if not (self.enable and enable):
+                self.lost.set_both(time)
             if data & 2:
                 self.clear_request(time, enable)
             self.enable = enable
@@ -607,6 +669,8 @@ class Block:
             return
         self.memories.clear()
         self.clear_until = time + self.timing.clear_cycles
+        self.lost.set_both(time)
+        self.schedule(self.clear_until, self.lost.set_both)
         self.log.append((time, "clear"))
 
     def register_read(self, time, position, address):

@@ -299,6 +299,10 @@ def header_of(packet):
     return (word >> 20) & 1, (word >> 16) & 7, word & 0xFFFF
 
 
+def lost_bits(block):
+    return [(packet[0] >> 22) & 1 for packet in block.packets]
+
+
 # Runs
 
 def workload():
@@ -398,30 +402,44 @@ def lane_stop():
     stopped = run.slot(scene, 1, 1000)
     spurious = run.slot(scene, 0)
     run.slot(scene, 1, 1000)
-    realigned = run.slot(scene, 0)
+    realigned = run.slot(scene, 0, 1000)
+    lane1_lost = run.slot(scene, 0, 1000)
+    run.slot(scene, 0)
     run.data(TAIL_CHIPS)
 
     # slot_start on stream 0 of chip 420 of lane 0, inside the midamble
     run.spurious.add((0, spurious + 420))
     run.build_lanes()
 
+    def stop(lane, chip, chips):
+        first = run.chip_slot[lane][chip] + 3
+        length = chips * 8
+        run.add(first, 0x04, lane, 0, length)
+        for index in range(first, first + length):
+            run.lanes[lane][index] = None
+
     # lane 1 clock held low from chip 420 (mid-chip) for 200 chips
-    first = run.chip_slot[1][stopped + 420] + 3
-    length = 200 * 8
-    run.add(first, 0x04, 1, 0, length)
-    for index in range(first, first + length):
-        run.lanes[1][index] = None
+    stop(1, stopped + 420, 200)
+
+    # one lane at a time, after the slot's packets are queued and before the subframe boundary
+    stop(1, realigned + 940, 16)
+    stop(0, lane1_lost + 940, 16)
 
     aligned = status_mask("lane0_aligned", "lane1_aligned")
     flags = status_mask("lane0_lost", "lane1_lost", "slot_mismatch", "sample_overrun")
     time = run.read(run.chip_time(stopped + 700), bm.STATUS, aligned | flags)
     run.write(time, bm.STATUS, flags)
     run.read(run.chip_time(spurious + 600), bm.STATUS, aligned | flags)
-    run.read(run.chip_time(realigned + 300), bm.STATUS, aligned | flags)
+    time = run.read(run.chip_time(realigned + 300), bm.STATUS, aligned | flags)
+    run.write(time, bm.STATUS, flags)
+    time = run.read(run.chip_time(realigned + 980), bm.STATUS, aligned | flags)
+    run.write(time, bm.STATUS, flags)
+    run.read(run.chip_time(lane1_lost + 980), bm.STATUS, aligned | flags)
     block = run.finish()
 
     headers = [header_of(p) for p in block.packets]
-    assert headers == [(0, 0, 0x0006), (1, 0, 0x0006), (0, 0, 0x0006), (1, 0, 0x0006)], headers
+    assert headers == [(0, 0, 0x0006), (1, 0, 0x0006)] * 4, headers
+    assert lost_bits(block) == [1] * 8, lost_bits(block)
     return run
 
 
@@ -497,17 +515,51 @@ def stall():
     run.slot(scene, 0)
     run.slot(scene, 1, LAST_SLOT_CHIPS)
     skipped = run.slot(scene, 0)
-    run.slot(scene, 1)
+    last = run.slot(scene, 1, LAST_SLOT_CHIPS)
+
+    # one uplink slot per subframe, so every skip compares slot 0 with slot 0
+    subframes = [run.slot(scene, 0, 868) for _ in range(6)]
+
+    # two again, so the next slot finds the held packets of another slot and drops its own
+    held = run.slot(scene, 0, 864)
+    dropped = run.slot(scene, 1, LAST_SLOT_CHIPS)
+    run.slot(scene, 0)
     run.data(TAIL_CHIPS)
     run.build_lanes()
 
     mask = status_mask("packet_dropped", "carrier_skipped", "clear_refused", "slot_mismatch", "sample_overrun")
     time = run.read(run.chip_time(skipped + 700), bm.STATUS, mask)
     run.add(time, 0x05, 0, 0, 0)
+    run.write(run.chip_time(last + 600), bm.CONFIG, 0x01)
+
+    def after_window(start, cycles):
+        return run.window_end(start) + run.cycles_to_slots(cycles)
+
+    # Carrier 1's packet held over the next subframe skips carrier 1 alone there.
+    first, second, third, fourth, _, sixth = subframes
+    run.add(after_window(first, 10000), 0x05, 0, 0, 2)
+    run.add(after_window(second, 10000), 0x05, 0, 0, 0)
+
+    # Again, but released just long enough for carrier 1's packet to leave. The streamer then holds
+    # carrier 0's packet, which skips carrier 0 alone in the next subframe, and with carrier 1's new
+    # packet behind it both carriers in the one after that.
+    run.add(after_window(third, 10000), 0x05, 0, 0, 2)
+    release = after_window(fourth, 10000)
+    run.add(release, 0x05, 0, 0, 0)
+    run.add(release + run.cycles_to_slots(350), 0x05, 0, 0, 2)
+    run.add(after_window(sixth, 2000), 0x05, 0, 0, 0)
+
+    # drops alone
+    run.add(after_window(held, 1000), 0x05, 0, 0, 2)
+    run.write(run.chip_time(held + 600), bm.CONFIG, 0x02)
+    run.add(after_window(dropped, 15000), 0x05, 0, 0, 0)
     block = run.finish()
 
     headers = [header_of(p) for p in block.packets]
-    assert headers == [(0, 0, 0x0011), (1, 0, 0x0011), (0, 1, 0x0300), (1, 1, 0x0300)], headers
+    carriers = [0, 1, 0, 0, 1, 0, 1, 0, 1, 0, 1]
+    assert headers == [(0, 0, 0x0011), (1, 0, 0x0011), (0, 1, 0x0300), (1, 1, 0x0300)] + [(c, 0, 0x0011) for c in
+                                                                                         carriers], headers
+    assert lost_bits(block) == [1, 1, 1, 1, 0, 0, 0, 0, 1, 0, 1, 1, 1, 1, 1], lost_bits(block)
     return run
 
 

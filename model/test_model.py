@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Self-tests of the reference model; run as python3 model/test_model.py."""
 
+import heapq
 import os
 import random
 import sys
@@ -232,6 +233,7 @@ def test_packet_format():
     memories.profiles[1, 5, 15] = [1, 2, 3, 4, 5, 6, 7, 65535]
     words = bm.packet_words(memories, 1, 5, 0x8001, overrun=True)
     assert words[0] == 0xB5958001
+    assert bm.packet_words(memories, 0, 2, 0x0003, lost=True)[0] == 0xB5420003
     assert words[1] == 0x100000
     assert words[1 + 8 * 15] == 0xFFF7FF and words[2 + 8 * 15] == (100 << 12) | 0xF9C
     assert words[129] == 0 and words[129 + 4 * 15] == 0x00020001 and words[192] == 0xFFFF0007
@@ -246,9 +248,151 @@ def test_shadow_and_skip_in_block():
     assert run.block.status.sticky & (1 << bm.STATUS_BITS["packet_dropped"])
 
 
+# Loss flags
+
+def bare_block():
+    """A block with cleared memories and no lane traffic, driven through its handlers."""
+    block = bm.Block(4, [[], []], [], bm.Timing(False))
+    block.memories.clear()
+    return block
+
+
+def drain(block):
+    while block.queue:
+        time, _, action, arguments = heapq.heappop(block.queue)
+        action(time, *arguments)
+
+
+def queue(block, time, carrier, slot=0):
+    """Lost bit of a packet queued at this time, or None when it is dropped."""
+    packet = {"carrier": carrier, "slot": slot, "map": 0}
+    block.queue_packet(time, packet)
+    if block.entries[carrier] is not packet:
+        return None
+    return int(packet["lost"])
+
+
+def sent(block, time, carrier, slot=0):
+    """Lost bit of a packet queued at this time and sent at once."""
+    lost = queue(block, time, carrier, slot)
+    drain(block)
+    return lost
+
+
+def enabled_block():
+    block = bare_block()
+    block.register_write(0.5, bm.CONTROL, 1)
+    assert [sent(block, 10.5, 0), sent(block, 300.5, 1)] == [1, 1]
+    assert not block.lost.is_set(0) and not block.lost.is_set(1)
+    return block
+
+
+def test_loss_flag_enable():
+    block = enabled_block()
+    assert [sent(block, 600.5, 0), sent(block, 900.5, 1)] == [0, 0]
+
+    # disabled and enabled again
+    block.register_write(1000.5, bm.CONTROL, 0)
+    block.register_write(1100.5, bm.CONTROL, 1)
+    assert [sent(block, 1500.5, 1), sent(block, 1800.5, 0), sent(block, 2100.5, 0)] == [1, 1, 0]
+
+    # a packet queued while disabled clears nothing
+    block.register_write(2400.5, bm.CONTROL, 0)
+    assert sent(block, 2500.5, 0) == 1 and block.lost.is_set(0)
+    block.register_write(2800.5, bm.CONTROL, 1)
+    assert [sent(block, 3000.5, 0), sent(block, 3300.5, 0), sent(block, 3600.5, 1)] == [1, 0, 1]
+
+
+def test_loss_flag_drop_and_skip():
+    block = enabled_block()
+
+    # drop of carrier 0 while its packet is held
+    block.set_tready(1000.5, 2)
+    assert queue(block, 1100.5, 0) == 0
+    assert queue(block, 1200.5, 0) is None
+    assert block.status.sticky & (1 << bm.STATUS_BITS["packet_dropped"])
+    assert block.lost.is_set(0) and not block.lost.is_set(1)
+    block.set_tready(1300.5, 0)
+    drain(block)
+    assert [sent(block, 2000.5, 1), sent(block, 2300.5, 0), sent(block, 2600.5, 0)] == [0, 1, 0]
+
+    # skip of carrier 1
+    block.set_tready(3000.5, 2)
+    assert queue(block, 3100.5, 1, slot=3) == 0
+    block.carrier_start(3200.5, 1, 3)
+    assert block.status.sticky & (1 << bm.STATUS_BITS["carrier_skipped"])
+    assert block.lost.is_set(1) and not block.lost.is_set(0)
+    block.set_tready(3300.5, 0)
+    drain(block)
+    assert [sent(block, 4000.5, 0), sent(block, 4300.5, 1)] == [0, 1]
+
+    # skip of carrier 0, before carrier 1 is processed
+    block.set_tready(5000.5, 2)
+    assert queue(block, 5100.5, 0, slot=2) == 0
+    block.carrier_start(5200.5, 0, 2)
+    assert block.lost.is_set(0) and not block.lost.is_set(1)
+
+
+def test_loss_flag_both_carriers():
+    # slot mismatch
+    block = enabled_block()
+    block.completion(1000.5, 0, 1)
+    block.completion(1001.5, 1, 0)
+    assert block.status.sticky & (1 << bm.STATUS_BITS["slot_mismatch"])
+    assert block.lost.is_set(0) and block.lost.is_set(1)
+    assert [sent(block, 1500.5, 0), sent(block, 1800.5, 1), sent(block, 2100.5, 0)] == [1, 1, 0]
+
+    # a lane losing alignment, and none while it is unaligned
+    for lane in range(2):
+        block = enabled_block()
+        block.lanes[lane].lose(1000.5)
+        assert not block.lost.is_set(0) and not block.lost.is_set(1)
+        block.lanes[lane].aligned = True
+        block.lanes[lane].lose(1100.5)
+        assert [sent(block, 1500.5, 1), sent(block, 1800.5, 0)] == [1, 1], lane
+
+    # the clear, from its acceptance to its last write
+    block = enabled_block()
+    block.register_write(1000.5, bm.CONTROL, 0)
+    for carrier in range(2):
+        block.lost.take(1100.5, carrier)
+    block.register_write(1200.5, bm.CONTROL, 2)
+    assert block.clear_until is not None
+    assert block.lost.is_set(0) and block.lost.is_set(1)
+    for carrier in range(2):
+        block.lost.take(1300.5, carrier)
+    drain(block)
+    assert block.lost.is_set(0) and block.lost.is_set(1)
+
+
+def test_loss_flag_queue_cycle():
+    block = enabled_block()
+
+    # event in the queue cycle: the packet reads 0 and the carrier's next one 1
+    block.lanes[0].aligned = True
+    block.lanes[0].lose(1000.2)
+    assert sent(block, 1000.7, 0) == 0
+    assert [sent(block, 1300.5, 0), sent(block, 1600.5, 1)] == [1, 1]
+
+    # event in the cycle before
+    block.completion(1999.5, 0, 1)
+    block.completion(1999.9, 1, 2)
+    assert [sent(block, 2000.1, 1), sent(block, 2300.5, 1), sent(block, 2600.5, 0)] == [1, 0, 1]
+
+
+def test_loss_flag_cases():
+    """The runs that exercise the flag give it where the bench checks it."""
+    stall = gen.stall()
+    assert gen.lost_bits(stall.block) == [1, 1, 1, 1, 0, 0, 0, 0, 1, 0, 1, 1, 1, 1, 1]
+    lane_stop = gen.lane_stop()
+    assert gen.lost_bits(lane_stop.block) == [1] * 8
+    assert bare_block().read_value(0, bm.ID) == 0xBEA50002
+
+
 TESTS = [test_rounding, test_code_chips, test_single_path_correlation, test_correlator_case_files,
          test_profile_leak, test_lms_levels, test_drift, test_lane_alignment, test_packet_format,
-         test_shadow_and_skip_in_block]
+         test_shadow_and_skip_in_block, test_loss_flag_enable, test_loss_flag_drop_and_skip,
+         test_loss_flag_both_carriers, test_loss_flag_queue_cycle, test_loss_flag_cases]
 
 
 def main():

@@ -386,6 +386,7 @@ module beam_searcher
   logic         queue_overrun;
   logic         slot_mismatch;
   logic         carrier_skipped;
+  logic         skipped_carrier;
   logic [1:0]   holds;
   logic [2:0]   held_slot0;
   logic [2:0]   held_slot1;
@@ -432,6 +433,7 @@ module beam_searcher
     .queue_overrun        (queue_overrun),
     .slot_mismatch        (slot_mismatch),
     .carrier_skipped      (carrier_skipped),
+    .skipped_carrier      (skipped_carrier),
     .busy                 (sequencer_busy),
     .corr_cycles_write    (corr_cycles_write),
     .corr_cycles          (corr_cycles),
@@ -445,6 +447,12 @@ module beam_searcher
   logic packet_dropped;
   logic streamer_busy;
 
+  // Loss flag events of both carriers (release 1.1): a slot mismatch, either lane losing alignment, the
+  // clear sweep, and the sequencer disabled
+  logic lose_both;
+
+  assign lose_both = slot_mismatch | lane0_lost | lane1_lost | clearing | ~enable;
+
   result_streamer u_streamer (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
@@ -453,6 +461,9 @@ module beam_searcher
     .queue_slot      (queue_slot),
     .queue_user_map  (queue_user_map),
     .queue_overrun   (queue_overrun),
+    .lose_both       (lose_both),
+    .skip            (carrier_skipped),
+    .skip_carrier    (skipped_carrier),
     .dropped         (packet_dropped),
     .holds           (holds),
     .held_slot0      (held_slot0),

@@ -79,7 +79,7 @@ module register_file
   localparam logic [3:0]  RESET_LEAK         = 4'd3;
   localparam logic [4:0]  RESET_POWER_SHIFT  = 5'd8;
 
-  localparam logic [31:0] ID_VALUE = {16'hBEA5, 8'(CORRELATOR_SHIFTS), 8'h01};
+  localparam logic [31:0] ID_VALUE = {16'hBEA5, 8'(CORRELATOR_SHIFTS), 8'h02};
 
   // Write strobes
   logic write;

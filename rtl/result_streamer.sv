@@ -12,6 +12,9 @@ module result_streamer (
   input  logic [2:0]   queue_slot,
   input  logic [15:0]  queue_user_map,
   input  logic         queue_overrun,
+  input  logic         lose_both,
+  input  logic         skip,
+  input  logic         skip_carrier,
   output logic         dropped,
 
   output logic [1:0]   holds,
@@ -70,6 +73,36 @@ module result_streamer (
     end
   end
 
+  // Loss flags (release 1.1): carrier c's flag is set by a packet of c dropped, a carrier-slot of c
+  // skipped, or an event of both carriers. A packet of c that is queued takes the flag into its entry,
+  // and the flag clears in that cycle unless a setting event comes in the same cycle.
+  logic [1:0] lost_flag;
+  logic [1:0] entry_lost;
+  logic [1:0] lose;
+  logic [1:0] queued;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      lose[c]   = lose_both | (queue_packet & (queue_carrier == 1'(c)) & entry_valid[c]) |
+                  (skip & (skip_carrier == 1'(c)));
+      queued[c] = queue_packet & (queue_carrier == 1'(c)) & ~entry_valid[c];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lost_flag  <= 2'b00;
+      entry_lost <= 2'b00;
+    end else begin
+      lost_flag <= lose | (lost_flag & ~queued);
+      for (int c = 0; c < 2; c++) begin
+        if (queued[c]) begin
+          entry_lost[c] <= lost_flag[c];
+        end
+      end
+    end
+  end
+
   assign holds      = entry_valid;
   assign held_slot0 = entry_slot[0];
   assign held_slot1 = entry_slot[1];
@@ -113,8 +146,8 @@ module result_streamer (
             send_slot    <= entry_valid[0] ? entry_slot[0] : entry_slot[1];
             weight_block <= entry_valid[0] ? {1'b0, entry_slot[0]} : 4'd6 + {1'b0, entry_slot[1]};
             header       <= entry_valid[0] ?
-                            {HEADER_TAG, entry_overrun[0], 2'b00, 1'b0, 1'b0, entry_slot[0], entry_user_map[0]} :
-                            {HEADER_TAG, entry_overrun[1], 2'b00, 1'b1, 1'b0, entry_slot[1], entry_user_map[1]};
+                            {HEADER_TAG, entry_overrun[0], entry_lost[0], 1'b0, 1'b0, 1'b0, entry_slot[0], entry_user_map[0]} :
+                            {HEADER_TAG, entry_overrun[1], entry_lost[1], 1'b0, 1'b1, 1'b0, entry_slot[1], entry_user_map[1]};
             read_index   <= 7'd0;
             state        <= READ;
           end

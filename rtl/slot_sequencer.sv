@@ -47,6 +47,7 @@ module slot_sequencer (
 
   output logic         slot_mismatch,
   output logic         carrier_skipped,
+  output logic         skipped_carrier,
   output logic         busy,
 
   output logic         corr_cycles_write,
@@ -156,6 +157,7 @@ module slot_sequencer (
       lms_start           <= 1'b0;
       queue_packet        <= 1'b0;
       carrier_skipped     <= 1'b0;
+      skipped_carrier     <= 1'b0;
       correlator_finished <= 1'b0;
       profile_finished    <= 1'b0;
       slot_end            <= 1'b0;
@@ -181,6 +183,8 @@ module slot_sequencer (
         CHECK: begin
           if (held) begin
             carrier_skipped <= 1'b1;
+            // The carrier register moves on in this cycle, so the skipped carrier is kept with the pulse
+            skipped_carrier <= carrier;
             if (carrier) begin
               state    <= IDLE;
               busy     <= 1'b0;

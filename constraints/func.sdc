@@ -99,8 +99,11 @@ set_false_path -hold -from $resets
 # Clock domain crossings
 # The four clocks are asynchronous. Between each pair below, the only paths are Gray pointer bits into a
 # synchronizer's first stage, a handshake level into one, and data held stable while a synchronized level
-# qualifies it (FIFO words, control address and data, read data). Each is bounded by one period of the
-# receiving clock, and hold is cut because no edge relation exists.
+# qualifies it (FIFO words, control address and data, read data). Each is bounded by the shorter of the
+# launch and capture periods, and hold is cut because no edge relation exists. A bound of the slower
+# period would let a Gray pointer bit travel longer than the faster clock takes to launch the next code,
+# so two successive codes could reach the synchronizer out of order. Core to lane and core to control
+# are therefore held to 7.2338 ns, not 8.138 and 20.
 foreach {launch capture} {
     lane0_clk core_clk
     lane1_clk core_clk
@@ -109,7 +112,7 @@ foreach {launch capture} {
     ctrl_clk core_clk
     core_clk ctrl_clk
 } {
-    set period [get_property [get_clocks $capture] period]
-    set_max_delay -ignore_clock_latency $period -from [get_clocks $launch] -to [get_clocks $capture]
+    set bound [expr {min([get_property [get_clocks $launch] period], [get_property [get_clocks $capture] period])}]
+    set_max_delay -ignore_clock_latency $bound -from [get_clocks $launch] -to [get_clocks $capture]
     set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
 }

@@ -38,3 +38,4 @@ include flow/clock_tables.mk
 include flow/lane_windows.mk
 include flow/handoff.mk
 include signoff.mk
+include flow/power.mk

@@ -88,8 +88,14 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # Clock tree and repair
-export CTS_CLUSTER_SIZE  = 8
-export CTS_BUF_DISTANCE  = 200
+# Leaf clusters of 8 sinks hold the kit's fanout limit of 8 on clock nets. The tree builder would take
+# buf_16 for every cell, and 1.1's 1,418 buf_16 leaves drove 6.3 clock pins each; buf_4 leaves cut the
+# tree's power from 38.1 to 23.6 mW at the tree stage with the core insertion unchanged (2.670 against
+# 2.672 ns, estimated wires, slow corner). buf_8 branches took it to 2.819 ns, so the branches keep buf_16
+# here and are sized for their load after the tree (clock_sizing.tcl). CTS_ARGS replaces the tree
+# builder's other settings, so they are repeated as flags.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 200 \
+  -sink_clustering_size 8 -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4
 export HOLD_SLACK_MARGIN = 0.05
 # Headroom on the Liberty slew and capacitance limits, which routed wires beside others overran (run
 # signoff-freeze: 2.609 ns against 2.507 and 374 fF against 300 on LMS fanout nets)

@@ -2,6 +2,10 @@
 source [file join [file dirname [info script]] clock_buffers.tcl]
 clock_buffers_to_sinks
 
+# Branch buffers sized for their load (clock_sizing.tcl)
+source [file join [file dirname [info script]] clock_sizing.tcl]
+clock_size_tree
+
 # The SRAM clock pins go back on the register tree (sram_clock.tcl)
 source [file join [file dirname [info script]] sram_clock.tcl]
 sram_clock_attach

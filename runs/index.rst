@@ -62,6 +62,10 @@ Records:
   earlier sign-off of the same layout, and the own checks.
 - queue-cycle.rst: after release 1.1, the ECO bench's sweep of a loss of alignment across carrier 1's
   queue cycle, the probe that it catches, and the ECO configuration's function checks with it.
+- clock-tree-1.2.rst: tree cells for release 1.2 judged at the tree stage on release 1.0's placement,
+  power and core insertion for five cell choices.
+- power-breakdown.rst: release 1.1's sign-off power split by class, unit and clock domain, with the
+  method for register clock pins and where the power goes, as the base for release 1.2.
 
 - synthesis-s8.rst: the first synthesis at eight correlator shifts, and the choice of four.
 - placement-s4.rst: placement on the banded floorplan, before and after timing repair, with the picture

@@ -27,6 +27,12 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Release 1.2 recovers power on the same workload: at most 63.0 mW at the typical corner in func, 20%
+# below release 1.1's 78.9 mW (run signoff-1.1-clean), with the function of 1.1 unchanged
+[[goal]]
+figure = "power_mw"
+max = 63.0
+
 # The top bench holds its twelve runs in design.json; this run fills both lane FIFOs over a slot start
 [[extra_bench]]
 top = "beam_searcher_tb"

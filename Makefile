@@ -37,5 +37,6 @@ include tests/four_state/four_state.mk
 include flow/clock_tables.mk
 include flow/lane_windows.mk
 include flow/handoff.mk
+include flow/lef_pins.mk
 include signoff.mk
 include flow/power.mk

@@ -30,6 +30,8 @@ signoff: eco
 	$(MAKE) --no-print-directory integration-tables INTEGRATION_RUN="$(SIGNOFF_RUN_NAME)" || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory handoff-check-fails || status=1; \
+	$(MAKE) --no-print-directory lef-pins || status=1; \
+	$(MAKE) --no-print-directory lef-pins-fails || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: the command or an own check failed (see above)"; fi; \
 	exit $$status
 

@@ -5,11 +5,21 @@ SHELL := /bin/bash
 CONFIG := signoff/beam_searcher.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: test ci model cases-check signoff-ci early
+.PHONY: test ci ci-function ci-layout model cases-check bench-cases signoff-ci early
 
-# Everything CI runs, in order
-ci: model cases-check correlator-bench signoff-ci ci-flow early floorplan-check-fails scan-flush scan-flush-fails four-state four-state-fails
+# Everything CI runs: the function checks and the layout checks side by side, each group in order
+CI_FUNCTION = model cases-check correlator-bench signoff-ci lockstep lockstep-fails
+CI_LAYOUT   = ci-flow early floorplan-check-fails scan-flush scan-flush-fails four-state four-state-fails
+
+ci:
+	$(MAKE) --no-print-directory -j2 --output-sync=recurse ci-function ci-layout
 	@echo "ci: all stages passed"
+
+ci-function:
+	$(MAKE) --no-print-directory -j1 $(CI_FUNCTION)
+
+ci-layout:
+	$(MAKE) --no-print-directory -j1 $(CI_LAYOUT)
 
 test: ci
 
@@ -22,7 +32,19 @@ cases-check:
 	python3 model/gen_cases.py --out build/cases
 	diff -r tests/cases build/cases
 
-signoff-ci:
+# The top-level bench reads its cases from build/eco1/src/tests/cases, where release 1.1's patched copy
+# stood. The bench is kept exactly as release 1.1 signed it off, so that path is linked to the committed
+# cases before anything runs it (sign-off's bench, coverage, mutants and gatesim run it from here too).
+BENCH_CASES_LINK = build/eco1/src/tests/cases
+
+bench-cases:
+	mkdir -p $(dir $(BENCH_CASES_LINK))
+	ln -sfn $(abspath tests/cases) $(BENCH_CASES_LINK)
+	test -f $(BENCH_CASES_LINK)/workload/events.hex
+
+bench-build: bench-cases
+
+signoff-ci: bench-cases
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 EARLY_ODB ?= $(FLOW_RESULTS)/3_place.odb
@@ -40,3 +62,4 @@ include flow/handoff.mk
 include flow/lef_pins.mk
 include signoff.mk
 include flow/power.mk
+include tests/lockstep/lockstep.mk

@@ -39,7 +39,7 @@ signoff: eco
 # figures in runs/signoff.csv, which is committed after it.
 SIGNOFF_RECORD ?= --record
 
-signoff-command:
+signoff-command: bench-cases
 	mkdir -p $(dir $(SIGNOFF_OUT))
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D flow=$(FLOW_WORK_HOME) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) \
 	  2>&1 | tee $(SIGNOFF_OUT).log

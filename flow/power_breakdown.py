@@ -622,26 +622,37 @@ def register_clock_power(design, name, activity):
 
 
 def read_duty(path):
-    """Gate path, clock, enable duty and registers (a count or a list of names) per line."""
+    """Gate path, clock, enable duty and registers per line. The lockstep check's table (gate, clock, edges,
+    enable_duty, registers, register_bits) is read by its header."""
     gates = []
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
         raise Failure(f"cannot read duty table {path}: {error}")
+    columns = (0, 1, 2, 3)
+    width = 4
     for number, line in enumerate(lines, start=1):
-        if not line.strip() or line.startswith("#") or line.split("\t")[0] in ("path", "gate"):
+        if not line.strip() or line.startswith("#"):
+            continue
+        if line.split("\t")[0] in ("path", "gate"):
+            header = line.split("\t")
+            if "enable_duty" in header:
+                columns = (0, header.index("clock"), header.index("enable_duty"),
+                           header.index("register_bits" if "register_bits" in header else "registers"))
+                width = len(header)
             continue
         fields = line.split("\t")
         try:
-            if len(fields) != 4 or not fields[0] or not fields[1]:
+            if len(fields) != width or not fields[columns[0]] or not fields[columns[1]]:
                 raise ValueError
-            duty = float(fields[2])
+            duty = float(fields[columns[2]])
             if not 0 <= duty <= 1:
                 raise ValueError
-            listed = fields[3].replace(",", " ").split()
+            listed = fields[columns[3]].replace(",", " ").split()
             registers = int(listed[0]) if len(listed) == 1 and listed[0].isdigit() else len(listed)
         except ValueError:
             raise Failure(f"{path}:{number}: cannot parse line: {' '.join(fields)[:120]}")
+        fields = [fields[columns[0]], fields[columns[1]]]
         gates.append((fields[0], fields[1], duty, registers))
     if not gates:
         raise Failure(f"{path}: no gates")
@@ -796,7 +807,11 @@ def breakdown(arguments):
     if arguments.duty:
         gates = [name for name in tree.level if design.kind(name) == "clock gate"]
         for path, clock, duty, registers_listed in read_duty(arguments.duty):
-            matches = [gate for gate in gates if gate == path or gate.startswith(path + "/")]
+            # Hierarchy separators differ between the simulation and the netlist
+            plain = path.replace("/", ".").replace("\\", "")
+            matches = [gate for gate in gates
+                       if gate.replace("/", ".").replace("\\", "") in (plain, plain + ".u_cell")
+                       or gate.replace("/", ".").replace("\\", "").startswith(plain + ".")]
             if len(matches) != 1:
                 raise Failure(f"duty table: gate {path} matches {len(matches)} clock gates of the netlist")
             gate = matches[0]

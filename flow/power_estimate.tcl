@@ -2,7 +2,7 @@
 #
 # Register and port activity comes from a sign-off activity file of the workload (POWER_ACTIVITY), matched
 # by name, so it fits a new netlist only where register names are kept. Clock gate enables are new nets in
-# that case: POWER_DUTY (path, clock, duty, registers) gives each gate's enable duty on the workload, with
+# that case: POWER_DUTY, the lockstep check's duty table, gives each gate's enable duty on the workload, with
 # one change per enabled burst as its density. Everything else is propagated by the timer. The figure
 # judges tree and gate changes before routing; sign-off's power check on the routed layout is the result.
 
@@ -50,20 +50,38 @@ foreach port [get_ports *] {
 }
 puts "activity: $annotated pins annotated by name"
 
-# Gate enables
+# Gate enables, from the lockstep check's table (gate, clock, edges, enable_duty, ...)
 if { [info exists ::env(POWER_DUTY)] && $::env(POWER_DUTY) ne "" } {
+  set gate_cells {}
+  foreach inst [get_cells -hierarchical *] {
+    if { [string match sg13g2_*gcp_* [get_property $inst ref_name]] } {
+      dict set gate_cells [string map {\\ {} / .} [get_full_name $inst]] $inst
+    }
+  }
   set duty_file [open $::env(POWER_DUTY)]
   set gates 0
+  set columns {}
   foreach line [split [read $duty_file] "\n"] {
-    if { $line eq "" || [string index $line 0] eq "#" || [string match "path*" $line] } {
+    if { $line eq "" || [string index $line 0] eq "#" } {
       continue
     }
-    lassign [split $line "\t"] path clock duty registers
-    set pin [get_pins -quiet $path/u_cell/GATE]
-    if { $pin eq "" } {
-      puts "FAIL power estimate: no clock gate at $path"
+    set fields [split $line "\t"]
+    if { [lindex $fields 0] eq "gate" } {
+      set columns $fields
+      continue
+    }
+    if { [lsearch $columns enable_duty] < 0 } {
+      puts "FAIL power estimate: $::env(POWER_DUTY) has no header with enable_duty"
       exit 1
     }
+    set path [lindex $fields 0]
+    set clock [lindex $fields [lsearch $columns clock]]
+    set duty [lindex $fields [lsearch $columns enable_duty]]
+    if { ![dict exists $gate_cells $path] } {
+      puts "FAIL power estimate: no clock gate cell $path"
+      exit 1
+    }
+    set pin [get_pins [get_full_name [dict get $gate_cells $path]]/GATE]
     # One enabled burst in sixteen cycles on average
     set period [get_property [get_clocks $clock] period]
     set density [expr { 2.0 * $duty / (16.0 * $period * 1e-9) }]

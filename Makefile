@@ -9,7 +9,7 @@ SIGNOFF_JOBS ?= 8
 
 # Everything CI runs: the function checks and the layout checks side by side, each group in order
 CI_FUNCTION = model cases-check correlator-bench signoff-ci lockstep lockstep-fails
-CI_LAYOUT   = ci-flow early floorplan-check-fails scan-flush scan-flush-fails four-state four-state-fails
+CI_LAYOUT   = ci-flow early floorplan-check-fails spare-check-fails scan-flush scan-flush-fails four-state four-state-fails
 
 ci:
 	$(MAKE) --no-print-directory -j2 --output-sync=recurse ci-function ci-layout

@@ -144,6 +144,26 @@ comes straight from its pin, bypassing its synchronizer, so the tester keeps the
 shifts. No separate capture mode is constrained. In functional operation scan_en and scan_mode must both
 be 0.
 
+Spare cells
+-----------
+
+The block carries groups of spare cells for later metal-only changes, one group in each tile of an 11 by 7
+grid over the core (about 209 x 205 um) that is at least 45% free of the SRAMs and their halos. A group
+contains two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two ``sg13g2_inv_1``, one ``sg13g2_mux2_1``, one
+``sg13g2_buf_4`` and one ``sg13g2_sdfrbpq_1``, with one ``sg13g2_tielo`` and one ``sg13g2_tiehi`` for
+their inputs. Every spare cell is named ``spare_<column>_<row>_<kind>_<n>`` after its tile.
+
+The gates have their inputs on the tie cells and their outputs open, and they are dont_touch. The spare
+flop is a normal sink of the core clock tree, on the core reset, and sits in the core chain of its
+neighbourhood with its D on the tie low, so it shifts in ``shift`` mode like every other flop. A
+metal-only change rewires only the data inputs and outputs of the cells that it takes. With the 55 spare
+flops the 17 core chains hold 497 flops each (make ci-flow), within the specification's 500.
+
+.. include:: generated/spares.rst
+
+The table is written from a placed database with ``make spare-table`` (``SPARE_DB`` names the database in
+the flow's results, ``SPARE_RUN`` the run that made it).
+
 Hand-off views
 --------------
 

@@ -1,6 +1,7 @@
-# Floorplan check: utilization, macro rows and orientations, halos, pins.
+# Floorplan check: utilization, macro rows and orientations, halos, pins, scan chains and spare cells.
 # To see it fail, unlock the u_sample0 SRAM in a copy of the database, setOrient R0, write it, and run with CHECK_DB naming that copy
-# (make floorplan-check-fails), or give a utilization target far from the floorplan's (make utilization-fails).
+# (make floorplan-check-fails), give a utilization target far from the floorplan's (make utilization-fails),
+# or delete the spare cells in a copy (make spare-check-fails).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source [file join [file dirname [info script]] setup.tcl]
@@ -213,7 +214,9 @@ foreach inst [$block getInsts] {
     set ::scan_domain($inst) [clock_port [$inst findITerm CLK]]
   }
 }
+array unset ::chain_of
 set chain_faults {}
+set chain_lengths {}
 set chained 0
 dict for {clock chains} $::scan_chains {
   foreach index $chains {
@@ -228,6 +231,7 @@ dict for {clock chains} $::scan_chains {
         lappend chain_faults "chain $index has [$source getName] on $::scan_domain($source)"
       }
       incr length
+      set ::chain_of($source) $index
       set source [chain_source [[$source findITerm SCD] getNet]]
     }
     if { $source ne "scan_in\[$index\]" } {
@@ -237,10 +241,154 @@ dict for {clock chains} $::scan_chains {
       lappend chain_faults "chain $index has $length flops"
     }
     incr chained $length
+    lappend chain_lengths $length
   }
 }
 check scan_chains [expr { [llength $chain_faults] == 0 && $chained == $scan_flops }] \
-  "$chained of $scan_flops flops on 20 chains of at most $::scan_max_length within one clock [lrange $chain_faults 0 4]"
+  "$chained of $scan_flops flops on 20 chains of at most $::scan_max_length within one clock, lengths $chain_lengths [lrange $chain_faults 0 4]"
+
+# Spare groups: one complete group in every tile with room, and none elsewhere
+set tiles [spare_tiles]
+set spare_cells {}
+foreach inst [$block getInsts] {
+  if { [is_spare $inst] } {
+    lappend spare_cells $inst
+  }
+}
+array unset tile_cells
+foreach inst $spare_cells {
+  set box [$inst getBBox]
+  set x [um [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+  set y [um [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  set home outside
+  foreach tile $tiles {
+    lassign $tile column row x0 y0 x1 y1
+    if { $x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1 } {
+      set home "$column,$row"
+      break
+    }
+  }
+  lappend tile_cells($home) [[$inst getMaster] getName]
+}
+set groups 0
+set rooms 0
+set missing {}
+set stray {}
+foreach tile $tiles {
+  lassign $tile column row
+  set key "$column,$row"
+  set masters [expr { [info exists tile_cells($key)] ? $tile_cells($key) : {} }]
+  if { ![tile_has_room $tile] } {
+    if { [llength $masters] > 0 } {
+      lappend stray "tile $key without room holds [llength $masters] spare cells"
+    }
+    continue
+  }
+  incr rooms
+  set complete [expr { [lsearch -all -glob $masters sg13g2_tie*] ne "" }]
+  set expected [lsearch -all -inline -not -glob $masters sg13g2_tie*]
+  foreach {kind master_name count} $::spare_group {
+    if { [llength [lsearch -all -exact $masters $master_name]] != $count } {
+      set complete 0
+    }
+    set expected [lsearch -all -inline -not -exact $expected $master_name]
+  }
+  if { [llength $expected] > 0 } {
+    set complete 0
+  }
+  if { $complete } {
+    incr groups
+  } else {
+    lappend missing $key
+  }
+}
+if { [info exists tile_cells(outside)] } {
+  lappend stray "[llength $tile_cells(outside)] spare cells outside the core"
+}
+check spare_groups [expr { $rooms > 0 && $groups == $rooms && [llength $stray] == 0 }] \
+  "$groups complete groups in $rooms tiles with room of [llength $tiles], [llength $spare_cells] spare cells, missing tiles (column,row) [expr { [llength $missing] ? [join $missing " "] : "none" }] [lrange $stray 0 4]"
+
+# Spare gates: dont_touch, inputs on tie cells, outputs open
+proc tie_driven { iterm } {
+  set net [$iterm getNet]
+  if { $net eq "NULL" } {
+    return 0
+  }
+  set driver [net_driver $net]
+  return [expr { $driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] }]
+}
+
+set gate_faults {}
+set gate_count 0
+foreach inst $spare_cells {
+  if { [is_scan_flop $inst] } {
+    continue
+  }
+  incr gate_count
+  set name [$inst getName]
+  if { ![$inst isDoNotTouch] } {
+    lappend gate_faults "$name not dont_touch"
+  }
+  if { [string match sg13g2_tie* [[$inst getMaster] getName]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if { [$iterm isInputSignal] && ![tie_driven $iterm] } {
+      lappend gate_faults "$name/$pin not tied"
+    }
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+      set net [$iterm getNet]
+      if { [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1 } {
+        lappend gate_faults "$name/$pin drives [$net getName]"
+      }
+    }
+  }
+}
+check spare_gates [expr { $gate_count > 0 && [llength $gate_faults] == 0 }] \
+  "$gate_count spare gates and tie cells, [llength $gate_faults] faults [lrange $gate_faults 0 4]"
+
+# Spare flops: core clock, core reset, data tied, on a core chain, free of dont_touch
+set reset_count [dict create]
+foreach inst [$block getInsts] {
+  if { [is_scan_flop $inst] && ![is_spare $inst] && $::scan_domain($inst) eq "core_clk" } {
+    set reset [buffered_root [[$inst findITerm RESET_B] getNet]]
+    if { $reset ne "NULL" } {
+      dict incr reset_count [$reset getName]
+    }
+  }
+}
+set core_reset [lindex [lsort -stride 2 -index 1 -integer -decreasing $reset_count] 0]
+set flop_faults {}
+set spare_flops 0
+set spare_chains {}
+foreach inst $spare_cells {
+  if { ![is_scan_flop $inst] } {
+    continue
+  }
+  incr spare_flops
+  set name [$inst getName]
+  if { $::scan_domain($inst) ne "core_clk" } {
+    lappend flop_faults "$name clocked by '$::scan_domain($inst)'"
+  }
+  set reset [buffered_root [[$inst findITerm RESET_B] getNet]]
+  if { $reset eq "NULL" || [$reset getName] ne $core_reset } {
+    lappend flop_faults "$name not on the core reset $core_reset"
+  }
+  if { ![tie_driven [$inst findITerm D]] } {
+    lappend flop_faults "$name/D not tied"
+  }
+  if { [$inst isDoNotTouch] } {
+    lappend flop_faults "$name dont_touch"
+  }
+  if { ![info exists ::chain_of($inst)] || [lsearch -exact [dict get $::scan_chains core_clk] $::chain_of($inst)] < 0 } {
+    lappend flop_faults "$name on no core chain"
+  } else {
+    dict incr spare_chains $::chain_of($inst)
+  }
+}
+check spare_flops [expr { $spare_flops > 0 && $spare_flops == $groups && [llength $flop_faults] == 0 }] \
+  "$spare_flops spare flops for $groups complete groups, on core_clk and reset $core_reset, spread over [dict size $spare_chains] core chains, [llength $flop_faults] faults [lrange $flop_faults 0 4]"
 
 # Routing layers: signals up to Metal5, only the grid above it, nothing on TopMetal2
 set tech [ord::get_db_tech]

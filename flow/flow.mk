@@ -16,7 +16,7 @@ FLOW_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_CHECK = $(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/$(1)) CHECK_DB=$(2) \
   RUN_LOG_NAME_STEM=$(basename $(1))_$(basename $(2))
 
-.PHONY: eco eco-parasitics utilization utilization-fails synth floorplan place cts route gds ci-flow flow-checks flow-timing flow-image floorplan-check-fails
+.PHONY: eco eco-parasitics utilization utilization-fails synth floorplan place cts route gds ci-flow flow-checks flow-timing flow-image floorplan-check-fails spare-check-fails spare-table
 
 synth:
 	$(FLOW_ORFS) synth
@@ -75,6 +75,26 @@ floorplan-check-fails:
 	else \
 	  grep FAIL $(FLOW_WORK_HOME)/flipped_check.log; echo "check_floorplan failed on the turned SRAM, as it must"; \
 	fi
+
+# The spare cell checks must fail on a copy of the placement with the spare cells deleted
+spare-check-fails:
+	$(call FLOW_CHECK,strip_spares.tcl,$(PLACED_DB))
+	if $(call FLOW_CHECK,check_floorplan.tcl,$(basename $(PLACED_DB))_no_spares.odb) > $(FLOW_WORK_HOME)/no_spares_check.log 2>&1; then \
+	  echo "check_floorplan passed a database without spare cells"; exit 1; \
+	fi
+	grep "spare_" $(FLOW_WORK_HOME)/no_spares_check.log
+	grep -q "^FAIL spare_groups" $(FLOW_WORK_HOME)/no_spares_check.log
+	grep -q "^FAIL spare_gates" $(FLOW_WORK_HOME)/no_spares_check.log
+	grep -q "^FAIL spare_flops" $(FLOW_WORK_HOME)/no_spares_check.log
+	echo "check_floorplan failed on the placement without spare cells, as it must"
+
+# Spare cell table of the integration notes
+SPARE_DB ?= $(PLACED_DB)
+SPARE_RUN ?= make ci-flow
+
+spare-table:
+	SPARE_TABLE=$(abspath doc/generated/spares.rst) SPARE_SOURCE=$(FLOW_RESULTS)/$(SPARE_DB) SPARE_RUN="$(SPARE_RUN)" \
+	  $(call FLOW_CHECK,spare_table.tcl,$(SPARE_DB))
 
 # Utilization at the floorplan: cells of the netlist and the SRAMs over the core
 FLOORPLAN_DB = 2_floorplan.odb

@@ -50,6 +50,18 @@ proc place_lane_capture { } {
       set buffer $inst
       set inst [lane_sink $pin [[lane_output $buffer] getNet]]
     }
+
+    # Timing-driven placement can keep a repeater that it added while the flop was still far from its
+    # pin. The flop goes to the pin, so the repeater is removed to keep the lane's bits alike.
+    set repeaters {}
+    while { [string match sg13g2_buf_* [[$inst getMaster] getName]] && [llength $repeaters] < 8 } {
+      lappend repeaters [$inst getName]
+      set inst [lane_sink $pin [[lane_output $inst] getNet]]
+    }
+    if { [llength $repeaters] > 0 } {
+      utl::info FLW 9305 "Lane pin $pin: removing repeaters $repeaters ahead of its flop."
+      remove_buffers {*}$repeaters
+    }
     if { ![[$inst getMaster] isSequential] } {
       utl::error FLW 9302 "Lane pin $pin drives [$inst getName], which is not a flop."
     }

@@ -278,3 +278,115 @@ proc single_successor { inst } {
   return $next
 }
 
+
+# Spare cells: one group per tile of the core grid that has room for standard cells. The tiles across
+# the macro rows are 29 to 43% free of macros and halos and get no group, every other tile is at least
+# 48% free.
+set ::floorplan(spare_pitch) 200.0
+set ::floorplan(spare_room)  0.45
+
+# Cells of a spare group: kind, master, count
+set ::spare_group {
+  nand2 sg13g2_nand2_1   2
+  nor2  sg13g2_nor2_1    2
+  inv   sg13g2_inv_1     2
+  mux2  sg13g2_mux2_1    1
+  buf4  sg13g2_buf_4     1
+  flop  sg13g2_sdfrbpq_1 1
+}
+
+# Macro outlines with their halos, clipped to the core, in um
+proc blocked_boxes_um { } {
+  lassign [core_box_um] core_x0 core_y0 core_x1 core_y1
+  set halo $::floorplan(halo)
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getType] ne "BLOCK" } {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend boxes [list [expr { max($core_x0, [um [$box xMin]] - $halo) }] [expr { max($core_y0, [um [$box yMin]] - $halo) }] \
+      [expr { min($core_x1, [um [$box xMax]] + $halo) }] [expr { min($core_y1, [um [$box yMax]] + $halo) }]]
+  }
+  return $boxes
+}
+
+# Area of a box left free by a list of boxes, over the grid of their edges
+proc free_area_um { x0 y0 x1 y1 boxes } {
+  set xs [list $x0 $x1]
+  set ys [list $y0 $y1]
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    lappend xs [expr { min(max($bx0, $x0), $x1) }] [expr { min(max($bx1, $x0), $x1) }]
+    lappend ys [expr { min(max($by0, $y0), $y1) }] [expr { min(max($by1, $y0), $y1) }]
+  }
+  set xs [lsort -real -unique $xs]
+  set ys [lsort -real -unique $ys]
+  set free 0.0
+  for {set i 1} {$i < [llength $xs]} {incr i} {
+    set left [lindex $xs [expr { $i - 1 }]]
+    set right [lindex $xs $i]
+    for {set j 1} {$j < [llength $ys]} {incr j} {
+      set bottom [lindex $ys [expr { $j - 1 }]]
+      set top [lindex $ys $j]
+      set x [expr { ($left + $right) / 2 }]
+      set y [expr { ($bottom + $top) / 2 }]
+      set covered 0
+      foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if { $x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1 } {
+          set covered 1
+          break
+        }
+      }
+      if { !$covered } {
+        set free [expr { $free + ($right - $left) * ($top - $bottom) }]
+      }
+    }
+  }
+  return $free
+}
+
+# Tiles of the spare grid, the core split evenly into cells of about the pitch, as
+# {column row x0 y0 x1 y1 free_fraction} in um. A tile has room for a group when
+# at least spare_room of it lies outside the macros and their halos.
+proc spare_tiles { } {
+  lassign [core_box_um] core_x0 core_y0 core_x1 core_y1
+  set columns [expr { max(1, round(($core_x1 - $core_x0) / $::floorplan(spare_pitch))) }]
+  set rows [expr { max(1, round(($core_y1 - $core_y0) / $::floorplan(spare_pitch))) }]
+  set width [expr { ($core_x1 - $core_x0) / $columns }]
+  set height [expr { ($core_y1 - $core_y0) / $rows }]
+  set boxes [blocked_boxes_um]
+  set tiles {}
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set x0 [expr { $core_x0 + $column * $width }]
+      set y0 [expr { $core_y0 + $row * $height }]
+      set x1 [expr { $x0 + $width }]
+      set y1 [expr { $y0 + $height }]
+      set fraction [expr { [free_area_um $x0 $y0 $x1 $y1 $boxes] / ($width * $height) }]
+      lappend tiles [list $column $row $x0 $y0 $x1 $y1 $fraction]
+    }
+  }
+  return $tiles
+}
+
+proc tile_has_room { tile } {
+  return [expr { [lindex $tile 6] >= $::floorplan(spare_room) }]
+}
+
+proc is_spare { inst } {
+  return [string match spare_* [$inst getName]]
+}
+
+# The net that feeds a net through buffers
+proc buffered_root { net } {
+  while { $net ne "NULL" } {
+    set driver [net_driver $net]
+    if { $driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return NULL
+}

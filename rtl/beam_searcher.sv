@@ -151,6 +151,7 @@ module beam_searcher
     .lane_slot_start (lane0_slot_start),
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
     .lane_clear      (lane0_clear_core),
     .ul_slots        (ul_slots),
     .write_valid     (lane0_write_valid),
@@ -174,6 +175,7 @@ module beam_searcher
     .lane_slot_start (lane1_slot_start),
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
     .lane_clear      (lane1_clear_core),
     .ul_slots        (ul_slots),
     .write_valid     (lane1_write_valid),
@@ -207,6 +209,7 @@ module beam_searcher
   sample_buffer u_sample_buffer (
     .clk                 (core_clk),
     .rst_n               (core_reset_n),
+    .scan_en             (scan_en),
     .lane0_write_valid   (lane0_write_valid),
     .lane0_write_address (lane0_write_address),
     .lane0_write_antenna (lane0_write_antenna),
@@ -265,6 +268,7 @@ module beam_searcher
   profile_unit u_profile_unit (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
     .start           (profile_start),
     .carrier         (carrier),
     .slot            (slot),
@@ -298,6 +302,7 @@ module beam_searcher
   profile_store u_profile_store (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
     .profile_valid   (profile_valid),
     .profile_write   (profile_write),
     .profile_carrier (carrier),
@@ -358,6 +363,7 @@ module beam_searcher
   weight_memory u_weight_memory (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
     .lms_valid     (lms_valid),
     .lms_write     (lms_write),
     .lms_address   (lms_address),
@@ -400,6 +406,7 @@ module beam_searcher
   slot_sequencer u_sequencer (
     .clk                  (core_clk),
     .rst_n                (core_reset_n),
+    .scan_en              (scan_en),
     .enable               (enable),
     .clearing             (clearing),
     .lane0_complete       (lane0_complete),
@@ -456,6 +463,7 @@ module beam_searcher
   result_streamer u_streamer (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
     .queue_packet    (queue_packet),
     .queue_carrier   (queue_carrier),
     .queue_slot      (queue_slot),
@@ -503,6 +511,7 @@ module beam_searcher
     .ctrl_rdata     (ctrl_rdata),
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .ctrl_clear     (ctrl_clear_core),
     .access         (access),
     .access_write   (access_write),
@@ -514,6 +523,7 @@ module beam_searcher
   register_file u_register_file (
     .clk                  (core_clk),
     .rst_n                (core_reset_n),
+    .scan_en              (scan_en),
     .access               (access),
     .access_write         (access_write),
     .access_address       (access_address),

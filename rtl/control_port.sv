@@ -17,6 +17,7 @@ module control_port (
   // Core domain
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        ctrl_clear,
   output logic        access,
   output logic        access_write,
@@ -56,15 +57,30 @@ module control_port (
   );
 
   // Read data is taken in the cycle the acknowledge rises, when the core copy has long been stable
+  logic rdata_clk;
+
+  // Each gate also opens while its reset is held. A reset that is already low when simulation
+  // starts has no edge, and the registers behind a closed gate would keep their start values.
+  clock_gate u_rdata_gate (
+    .clk         (ctrl_clk),
+    .enable      ((acknowledge_ctrl & ~ctrl_ack) | ~ctrl_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
   always_ff @(posedge ctrl_clk or negedge ctrl_rst_n) begin
     if (!ctrl_rst_n) begin
       ctrl_ack <= 1'b0;
-      ctrl_rdata <= '0;
     end else begin
       ctrl_ack <= acknowledge_ctrl;
-      if (acknowledge_ctrl & ~ctrl_ack) begin
-        ctrl_rdata <= core_rdata;
-      end
+    end
+  end
+
+  always_ff @(posedge rdata_clk or negedge ctrl_rst_n) begin
+    if (!ctrl_rst_n) begin
+      ctrl_rdata <= '0;
+    end else begin
+      ctrl_rdata <= core_rdata;
     end
   end
 
@@ -110,29 +126,64 @@ module control_port (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Access and read data registers, clocked when they are cleared or taken
+  logic access_take;
+  logic rdata_take;
+  logic access_clk;
+  logic core_rdata_clk;
+
+  assign access_take = (state == IDLE) & request_core & core_running;
+  assign rdata_take  = (state == ACCESS) & core_running;
+
+  clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (ctrl_clear | access_take),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  clock_gate u_core_rdata_gate (
+    .clk         (clk),
+    .enable      (ctrl_clear | rdata_take),
+    .test_enable (scan_en),
+    .gated_clk   (core_rdata_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     if (ctrl_clear) begin
-      state <= IDLE;
       access_write <= 1'b0;
       access_address <= '0;
       access_wdata <= '0;
-      core_acknowledge <= 1'b0;
+    end else begin
+      access_write <= request_write;
+      access_address <= request_address;
+      access_wdata <= request_wdata;
+    end
+  end
+
+  always_ff @(posedge core_rdata_clk) begin
+    if (ctrl_clear) begin
       core_rdata <= '0;
+    end else begin
+      core_rdata <= access_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ctrl_clear) begin
+      state <= IDLE;
+      core_acknowledge <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
           if (request_core & core_running) begin
             state <= ACCESS;
-            access_write <= request_write;
-            access_address <= request_address;
-            access_wdata <= request_wdata;
           end
         end
         ACCESS: begin
           if (core_running) begin
             state <= ACKNOWLEDGE;
             core_acknowledge <= 1'b1;
-            core_rdata <= access_rdata;
           end else begin
             state <= IDLE;
           end

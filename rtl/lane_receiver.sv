@@ -15,6 +15,7 @@ module lane_receiver (
   // Core domain
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        lane_clear,
   input  logic [2:0]  ul_slots,
   output logic        write_valid,
@@ -65,6 +66,7 @@ module lane_receiver (
     .push_data  ({capture_slot_start, capture_stream, capture_sample}),
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .clear      (lane_clear),
     .word_valid (word_valid),
     .word_lost  (word_lost),
@@ -157,17 +159,11 @@ module lane_receiver (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      chip <= '0;
-      in_window <= 1'b0;
-      midamble_chip <= '0;
       last_stream <= 3'd7;
       slot <= '0;
       idle_cycles <= '0;
       aligned <= 1'b0;
     end else if (lane_clear) begin
-      chip <= '0;
-      in_window <= 1'b0;
-      midamble_chip <= '0;
       last_stream <= 3'd7;
       slot <= '0;
       idle_cycles <= '0;
@@ -182,19 +178,6 @@ module lane_receiver (
         idle_cycles <= idle_cycles + 6'd1;
       end
 
-      if (word_valid & word_start) begin
-        chip <= '0;
-        in_window <= 1'b0;
-        // chip 368 becomes midamble chip 0
-        midamble_chip <= 7'(10'd0 - WINDOW_FIRST);
-      end else if (chip_start) begin
-        if (chip != 10'h3FF) begin
-          chip <= chip + 10'd1;
-        end
-        in_window <= next_in_window;
-        midamble_chip <= midamble_chip + 7'd1;
-      end
-
       if (realign) begin
         slot <= '0;
       end else if (advance_slot & still_aligned) begin
@@ -203,15 +186,67 @@ module lane_receiver (
     end
   end
 
+  // Chip position, clocked on a slot start or a stream-0 word
+  logic chip_clk;
+
+  // Each gate also opens while its reset is held. A reset that is already low when simulation
+  // starts has no edge, and the registers behind a closed gate would keep their start values.
+  clock_gate u_chip_gate (
+    .clk         (clk),
+    .enable      (lane_clear | (word_valid & word_start) | chip_start | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (chip_clk)
+  );
+
+  always_ff @(posedge chip_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chip <= '0;
+      in_window <= 1'b0;
+      midamble_chip <= '0;
+    end else if (lane_clear) begin
+      chip <= '0;
+      in_window <= 1'b0;
+      midamble_chip <= '0;
+    end else if (word_start) begin
+      chip <= '0;
+      in_window <= 1'b0;
+      // chip 368 becomes midamble chip 0
+      midamble_chip <= 7'(10'd0 - WINDOW_FIRST);
+    end else begin
+      if (chip != 10'h3FF) begin
+        chip <= chip + 10'd1;
+      end
+      in_window <= next_in_window;
+      midamble_chip <= midamble_chip + 7'd1;
+    end
+  end
+
   // Sample writes and pulses
   logic write_last;
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      ((~lane_clear & write_next) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_address <= '0;
+      write_antenna <= '0;
+      write_data <= '0;
+    end else begin
+      write_address <= {word_stream[2], word_midamble_chip};
+      write_antenna <= word_stream[1:0];
+      write_data <= word_sample;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
-      write_address <= '0;
-      write_antenna <= '0;
-      write_data <= '0;
       write_last <= 1'b0;
       window_start <= 1'b0;
       overflow <= 1'b0;
@@ -227,11 +262,6 @@ module lane_receiver (
       complete <= 1'b0;
     end else begin
       write_valid <= write_next;
-      if (write_next) begin
-        write_address <= {word_stream[2], word_midamble_chip};
-        write_antenna <= word_stream[1:0];
-        write_data <= word_sample;
-      end
       write_last <= write_next & (word_midamble_chip == 7'd127) & (word_stream == 3'd7);
       window_start <= write_next & (word_midamble_chip == 7'd0) & (word_stream == 3'd0);
       overflow <= word_valid & word_lost;

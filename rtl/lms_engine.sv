@@ -156,22 +156,37 @@ module lms_engine
   logic       reference_axis;
   logic       reference_negative;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The flags step in phase 3 and clear at start, the addresses and the reference only step in phase 3.
+  // Each gate also opens while the reset is held, since a reset that is already low when simulation starts
+  // has no edge.
+  logic tag_step;
+  logic flag_clk;
+  logic tag_clk;
+
+  assign tag_step = busy & (phase == 2'd3);
+
+  clock_gate u_flag_gate (
+    .clk         (clk),
+    .enable      (start | tag_step | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (flag_clk)
+  );
+
+  clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      ((~start & tag_step) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge flag_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 4; k++) begin
-        tag_write[k]   <= 1'b0;
-        tag_last[k]    <= 1'b0;
-        tag_address[k] <= 8'd0;
+        tag_write[k] <= 1'b0;
+        tag_last[k]  <= 1'b0;
       end
-      for (int k = 0; k < 3; k++) begin
-        tag_pass[k] <= 2'd0;
-      end
-      tag_sample[0]      <= 1'b0;
-      tag_sample[1]      <= 1'b0;
-      code_index         <= 7'd0;
-      chip_phase         <= 2'd0;
-      reference_axis     <= 1'b0;
-      reference_negative <= 1'b0;
+      tag_sample[0] <= 1'b0;
+      tag_sample[1] <= 1'b0;
     end else if (start) begin
       for (int k = 0; k < 4; k++) begin
         tag_write[k] <= 1'b0;
@@ -179,20 +194,38 @@ module lms_engine
       end
       tag_sample[0] <= 1'b0;
       tag_sample[1] <= 1'b0;
-    end else if (busy && (phase == 2'd3)) begin
-      tag_write[0]   <= issue & user_map[{group, issue_slot}];
-      tag_last[0]    <= issue & final_frame & (issue_slot == last_slot);
+    end else begin
+      tag_write[0]  <= issue & user_map[{group, issue_slot}];
+      tag_last[0]   <= issue & final_frame & (issue_slot == last_slot);
+      tag_sample[0] <= issue & (issue_slot == 2'd0);
+      for (int k = 1; k < 4; k++) begin
+        tag_write[k] <= tag_write[k-1];
+        tag_last[k]  <= tag_last[k-1];
+      end
+      tag_sample[1] <= tag_sample[0];
+    end
+  end
+
+  always_ff @(posedge tag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 4; k++) begin
+        tag_address[k] <= 8'd0;
+      end
+      for (int k = 0; k < 3; k++) begin
+        tag_pass[k] <= 2'd0;
+      end
+      code_index         <= 7'd0;
+      chip_phase         <= 2'd0;
+      reference_axis     <= 1'b0;
+      reference_negative <= 1'b0;
+    end else begin
       tag_address[0] <= issue_address;
       tag_pass[0]    <= pass;
-      tag_sample[0]  <= issue & (issue_slot == 2'd0);
       for (int k = 1; k < 4; k++) begin
-        tag_write[k]   <= tag_write[k-1];
-        tag_last[k]    <= tag_last[k-1];
         tag_address[k] <= tag_address[k-1];
       end
-      tag_pass[1]   <= tag_pass[0];
-      tag_pass[2]   <= tag_pass[1];
-      tag_sample[1] <= tag_sample[0];
+      tag_pass[1] <= tag_pass[0];
+      tag_pass[2] <= tag_pass[1];
 
       // Reference chip c((n - 8u) mod 128), whose power of j depends on n alone
       code_index         <= chip - {group, issue_slot, 3'd0};
@@ -214,11 +247,32 @@ module lms_engine
   end
 
   // Memory requests, weight reads in phase 0 and write-backs in phase 3
+  logic write_back;
+  logic address_clk;
+
+  assign write_back = busy & (phase == 2'd2) & tag_write[3];
+
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      ((busy & issue) | write_back | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lms_address <= 8'd0;
+    end else if (busy && issue) begin
+      lms_address <= issue_address;
+    end else begin
+      lms_address <= tag_address[3];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lms_valid   <= 1'b0;
       lms_write   <= 1'b0;
-      lms_address <= 8'd0;
       last_write  <= 1'b0;
     end else begin
       lms_valid  <= 1'b0;
@@ -226,11 +280,9 @@ module lms_engine
       last_write <= 1'b0;
       if (busy && issue) begin
         lms_valid   <= 1'b1;
-        lms_address <= issue_address;
-      end else if (busy && (phase == 2'd2) && tag_write[3]) begin
+      end else if (write_back) begin
         lms_valid   <= 1'b1;
         lms_write   <= 1'b1;
-        lms_address <= tag_address[3];
         last_write  <= tag_last[3];
       end
     end
@@ -242,17 +294,32 @@ module lms_engine
 
   assign sample_read = busy & issuing & (phase == 2'd2) & (issue_slot == 2'd0);
 
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (sample_read | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_address <= 7'd0;
+      read_final   <= 1'b0;
+    end else begin
+      read_address <= chip;
+      read_final   <= final_frame;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid   <= 1'b0;
-      read_address <= 7'd0;
-      read_final   <= 1'b0;
       reading      <= 1'b0;
     end else begin
       read_valid <= sample_read;
       if (sample_read) begin
-        read_address <= chip;
-        read_final   <= final_frame;
         reading      <= 1'b1;
       end else if (read_valid && read_final) begin
         reading <= 1'b0;

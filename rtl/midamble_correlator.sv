@@ -46,6 +46,33 @@ module midamble_correlator
   assign accept = tap_valid & tap_ready;
   assign final_pass = pass_count == PASS_BITS'(PASSES - 1);
 
+  // Pass registers, stepped at the end of each pass but the last. The gate also opens while the reset is
+  // held, since a reset that is already low when simulation starts has no edge.
+  logic pass_step;
+  logic pass_clk;
+
+  assign pass_step = read_valid & (chip_index == 7'd127) & ~final_pass;
+
+  clock_gate u_pass_gate (
+    .clk         (clk),
+    .enable      (launch | pass_step | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_base <= '0;
+      pass_count <= '0;
+    end else if (launch) begin
+      pass_base <= '0;
+      pass_count <= '0;
+    end else begin
+      pass_count <= pass_count + 1'b1;
+      pass_base <= pass_base + 7'(SHIFTS);
+    end
+  end
+
   // Sample reads, PASSES x 128 back to back
   // One cycle after the last read, flush closes the last pass in every column.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -53,15 +80,11 @@ module midamble_correlator
       read_valid <= 1'b0;
       read_address <= '0;
       chip_index <= '0;
-      pass_base <= '0;
-      pass_count <= '0;
       flush <= 1'b0;
     end else if (launch) begin
       read_valid <= 1'b1;
       read_address <= '0;
       chip_index <= '0;
-      pass_base <= '0;
-      pass_count <= '0;
       flush <= 1'b0;
     end else if (read_valid) begin
       chip_index <= chip_index + 7'd1;
@@ -71,8 +94,6 @@ module midamble_correlator
         read_valid <= 1'b0;
         flush <= 1'b1;
       end else begin
-        pass_count <= pass_count + 1'b1;
-        pass_base <= pass_base + 7'(SHIFTS);
         read_address <= pass_base + 7'(SHIFTS);
       end
     end else begin

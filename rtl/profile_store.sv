@@ -2,6 +2,7 @@
 module profile_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        profile_valid,
   input  logic        profile_write,
@@ -59,6 +60,7 @@ module profile_store (
   sram_256x64 u_profile0 (
     .clk    (clk),
     .rst_n  (rst_n),
+    .scan_en (scan_en),
     .enable (enable[0]),
     .write  (write[0]),
     .addr   (address[0]),
@@ -70,6 +72,7 @@ module profile_store (
   sram_256x64 u_profile1 (
     .clk    (clk),
     .rst_n  (rst_n),
+    .scan_en (scan_en),
     .enable (enable[1]),
     .write  (write[1]),
     .addr   (address[1]),

@@ -6,6 +6,7 @@
 module profile_unit (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         start,
 
   // shadow set and carrier-slot, held from start to done
@@ -74,10 +75,8 @@ module profile_unit (
       state <= IDLE;
       antenna <= '0;
       tap_ready <= 1'b0;
-      loaded_user <= '0;
       user_loading <= 1'b0;
       weight_request <= 1'b0;
-      weight_address <= '0;
       weight_bank <= '0;
     end else begin
       tap_ready <= feed & (feed_antenna == 3'd6);
@@ -96,11 +95,9 @@ module profile_unit (
             tap_ready <= 1'b1;
             state <= DROP;
           end else if (tap_valid && !weights_hit) begin
-            loaded_user <= tap_user;
             user_loading <= 1'b1;
             weight_request <= 1'b1;
             weight_bank <= '0;
-            weight_address <= 8'({slot, tap_user}) + (carrier ? 8'd96 : 8'd0);
           end else if (feed) begin
             antenna <= 3'd1;
             state <= MAC;
@@ -121,6 +118,29 @@ module profile_unit (
     end
   end
 
+  // User and weight address of a weight load
+  logic weights_miss;
+  logic user_clk;
+
+  assign weights_miss = (state == IDLE) & tap_valid & user_active & ~weights_hit;
+
+  clock_gate u_user_gate (
+    .clk         (clk),
+    .enable      (weights_miss | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (user_clk)
+  );
+
+  always_ff @(posedge user_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loaded_user <= '0;
+      weight_address <= '0;
+    end else begin
+      loaded_user <= tap_user;
+      weight_address <= 8'({slot, tap_user}) + (carrier ? 8'd96 : 8'd0);
+    end
+  end
+
   // Weight returns, two cycles after each grant
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -129,20 +149,39 @@ module profile_unit (
       granted_bank[0] <= '0;
       granted_bank[1] <= '0;
       bank_loaded <= '0;
-      weights <= '0;
     end else begin
       granted[0] <= weight_request & weight_grant;
       granted_bank[0] <= weight_bank;
       granted[1] <= granted[0];
       granted_bank[1] <= granted_bank[0];
-      if (state == IDLE && tap_valid && user_active && !weights_hit) begin
+      if (weights_miss) begin
         bank_loaded <= '0;
       end else if (granted[1]) begin
         bank_loaded[granted_bank[1]] <= 1'b1;
       end
-      if (granted[1]) begin
-        weights[2*granted_bank[1]] <= weight_data[23:0];
-        weights[2*granted_bank[1]+1] <= weight_data[47:24];
+    end
+  end
+
+  // Weight registers, one gate per bank
+  // Each gate also opens while its reset is held. A reset that is already low when simulation starts has
+  // no edge, and the registers behind a closed gate would keep their start values.
+  logic [3:0] bank_clk;
+
+  for (genvar k = 0; k < 4; k++) begin : g_bank
+    clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      ((granted[1] & (granted_bank[1] == 2'(k))) | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk[k])
+    );
+
+    always_ff @(posedge bank_clk[k] or negedge rst_n) begin
+      if (!rst_n) begin
+        weights[2*k] <= '0;
+        weights[2*k+1] <= '0;
+      end else begin
+        weights[2*k] <= weight_data[23:0];
+        weights[2*k+1] <= weight_data[47:24];
       end
     end
   end
@@ -265,17 +304,30 @@ module profile_unit (
   assign base_i = product_first ? 32'd0 : sum_i;
   assign base_q = product_first ? 32'd0 : sum_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic sum_clk;
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (product_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_i <= '0;
       sum_q <= '0;
-      sum_shift <= '0;
-    end else if (product_valid) begin
+    end else begin
       sum_i <= base_i + 32'($signed(product[0])) + 32'($signed(product[1]));
       sum_q <= base_q + 32'($signed(product[2])) - 32'($signed(product[3]));
-      if (product_last) begin
-        sum_shift <= product_shift;
-      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_shift <= '0;
+    end else if (product_valid & product_last) begin
+      sum_shift <= product_shift;
     end
   end
 
@@ -312,11 +364,20 @@ module profile_unit (
     return clamped[15] ? 16'(-clamped) : clamped;
   endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic magnitude_clk;
+
+  clock_gate u_magnitude_gate (
+    .clk         (clk),
+    .enable      (track[0] | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (magnitude_clk)
+  );
+
+  always_ff @(posedge magnitude_clk or negedge rst_n) begin
     if (!rst_n) begin
       magnitude_i <= '0;
       magnitude_q <= '0;
-    end else if (track[0]) begin
+    end else begin
       magnitude_i <= saturated_magnitude(scaled_i);
       magnitude_q <= saturated_magnitude(scaled_q);
     end
@@ -342,32 +403,68 @@ module profile_unit (
     endcase
   endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic squaring;
+  logic multiple_clk;
+  logic digits_clk;
+  logic square_clk;
+
+  assign squaring = |track[9:2];
+
+  clock_gate u_multiple_gate (
+    .clk         (clk),
+    .enable      (track[1] | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (multiple_clk)
+  );
+
+  clock_gate u_digits_gate (
+    .clk         (clk),
+    .enable      (track[1] | squaring | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (digits_clk)
+  );
+
+  clock_gate u_square_gate (
+    .clk         (clk),
+    .enable      (squaring | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (square_clk)
+  );
+
+  always_ff @(posedge multiple_clk or negedge rst_n) begin
     if (!rst_n) begin
       single_i <= '0;
       single_q <= '0;
       triple_i <= '0;
       triple_q <= '0;
+    end else begin
+      single_i <= 18'(magnitude_i);
+      single_q <= 18'(magnitude_q);
+      triple_i <= 18'(magnitude_i) + (18'(magnitude_i) << 1);
+      triple_q <= 18'(magnitude_q) + (18'(magnitude_q) << 1);
+    end
+  end
+
+  always_ff @(posedge digits_clk or negedge rst_n) begin
+    if (!rst_n) begin
       digits_i <= '0;
       digits_q <= '0;
+    end else if (track[1]) begin
+      digits_i <= magnitude_i;
+      digits_q <= magnitude_q;
+    end else begin
+      digits_i <= digits_i << 2;
+      digits_q <= digits_q << 2;
+    end
+  end
+
+  always_ff @(posedge square_clk or negedge rst_n) begin
+    if (!rst_n) begin
       square_sum <= '0;
     end else begin
-      if (track[1]) begin
-        single_i <= 18'(magnitude_i);
-        single_q <= 18'(magnitude_q);
-        triple_i <= 18'(magnitude_i) + (18'(magnitude_i) << 1);
-        triple_q <= 18'(magnitude_q) + (18'(magnitude_q) << 1);
-        digits_i <= magnitude_i;
-        digits_q <= magnitude_q;
-      end else if (|track[9:2]) begin
-        digits_i <= digits_i << 2;
-        digits_q <= digits_q << 2;
-      end
-      if (|track[9:2]) begin
-        square_sum <= (track[2] ? 32'd0 : square_sum << 2)
-                    + digit_multiple(digits_i[15:14], single_i, triple_i)
-                    + digit_multiple(digits_q[15:14], single_q, triple_q);
-      end
+      square_sum <= (track[2] ? 32'd0 : square_sum << 2)
+                  + digit_multiple(digits_i[15:14], single_i, triple_i)
+                  + digit_multiple(digits_q[15:14], single_q, triple_q);
     end
   end
 
@@ -387,42 +484,117 @@ module profile_unit (
   assign step = 16'(difference >>> leak);
   assign updated = stored + step;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Each stage has its own gate on its step of the schedule
+  logic word_clk;
+  logic stored_clk;
+  logic power_clk;
+  logic difference_clk;
+  logic address_clk;
+  logic write_clk;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (track[6] | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  clock_gate u_stored_gate (
+    .clk         (clk),
+    .enable      (track[9] | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stored_clk)
+  );
+
+  clock_gate u_power_gate (
+    .clk         (clk),
+    .enable      (track[10] | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (power_clk)
+  );
+
+  clock_gate u_difference_gate (
+    .clk         (clk),
+    .enable      (track[11] | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (difference_clk)
+  );
+
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (track[6] | track[12] | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      ((track[12] & ~track[6]) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
-      power <= '0;
-      stored <= '0;
-      difference <= '0;
       word_address <= '0;
       lane <= '0;
-      profile_valid <= 1'b0;
-      profile_write <= 1'b0;
+    end else begin
+      word_address <= {slot, sum_shift[6:3], sum_shift[2]};
+      lane <= sum_shift[1:0];
+    end
+  end
+
+  always_ff @(posedge stored_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stored <= '0;
+    end else begin
+      stored <= profile_rdata[16*lane +: 16];
+    end
+  end
+
+  always_ff @(posedge power_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      power <= '0;
+    end else begin
+      power <= (shifted_sum > 32'd65535) ? 16'hffff : shifted_sum[15:0];
+    end
+  end
+
+  always_ff @(posedge difference_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      difference <= '0;
+    end else begin
+      difference <= 18'(power) - 18'(stored) + rounding;
+    end
+  end
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
       profile_address <= '0;
+    end else if (track[6]) begin
+      profile_address <= {slot, sum_shift[6:3], sum_shift[2]};
+    end else begin
+      profile_address <= word_address;
+    end
+  end
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
       profile_wdata <= '0;
       profile_wmask <= '0;
     end else begin
-      if (track[6]) begin
-        word_address <= {slot, sum_shift[6:3], sum_shift[2]};
-        lane <= sum_shift[1:0];
-      end
-      if (track[9]) begin
-        stored <= profile_rdata[16*lane +: 16];
-      end
-      if (track[10]) begin
-        power <= (shifted_sum > 32'd65535) ? 16'hffff : shifted_sum[15:0];
-      end
-      if (track[11]) begin
-        difference <= 18'(power) - 18'(stored) + rounding;
-      end
+      profile_wdata <= 64'(updated) << (16 * lane);
+      profile_wmask <= 64'hffff << (16 * lane);
+    end
+  end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      profile_valid <= 1'b0;
+      profile_write <= 1'b0;
+    end else begin
       profile_valid <= track[6] | track[12];
       profile_write <= track[12];
-      if (track[6]) begin
-        profile_address <= {slot, sum_shift[6:3], sum_shift[2]};
-      end else if (track[12]) begin
-        profile_address <= word_address;
-        profile_wdata <= 64'(updated) << (16 * lane);
-        profile_wmask <= 64'hffff << (16 * lane);
-      end
     end
   end
 

@@ -7,6 +7,7 @@ module register_file
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         access,
   input  logic         access_write,
@@ -121,10 +122,6 @@ module register_file
       enable      <= 1'b0;
       ul_slots    <= RESET_UL_SLOTS;
       passes      <= RESET_PASSES;
-      step        <= RESET_STEP;
-      amplitude   <= RESET_AMPLITUDE;
-      leak        <= RESET_LEAK;
-      power_shift <= RESET_POWER_SHIFT;
     end else begin
       if (write_control) begin
         enable <= access_wdata[0];
@@ -133,33 +130,97 @@ module register_file
         ul_slots <= access_wdata[2:0];
         passes   <= access_wdata[5:4];
       end
-      if (write_step) begin
-        step <= access_wdata[15:0];
-      end
-      if (write_amplitude) begin
-        amplitude <= access_wdata[10:0];
-      end
-      if (write_profile) begin
-        leak        <= access_wdata[3:0];
-        power_shift <= access_wdata[12:8];
+    end
+  end
+
+  // Step, amplitude and profile words
+  // Each gate also opens while its reset is held. A reset that is already low when simulation starts has
+  // no edge, and the registers behind a closed gate would keep their start values.
+  logic step_clk;
+  logic amplitude_clk;
+  logic profile_clk;
+
+  clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (write_step | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  clock_gate u_amplitude_gate (
+    .clk         (clk),
+    .enable      (write_amplitude | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (amplitude_clk)
+  );
+
+  clock_gate u_profile_gate (
+    .clk         (clk),
+    .enable      (write_profile | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (profile_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= RESET_STEP;
+    end else begin
+      step <= access_wdata[15:0];
+    end
+  end
+
+  always_ff @(posedge amplitude_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      amplitude <= RESET_AMPLITUDE;
+    end else begin
+      amplitude <= access_wdata[10:0];
+    end
+  end
+
+  always_ff @(posedge profile_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      leak        <= RESET_LEAK;
+      power_shift <= RESET_POWER_SHIFT;
+    end else begin
+      leak        <= access_wdata[3:0];
+      power_shift <= access_wdata[12:8];
+    end
+  end
+
+  // Code and user map words, one gate per word
+  logic [3:0] code_clk;
+  logic [2:0] user_map_clk;
+
+  for (genvar i = 0; i < 4; i++) begin : g_code
+    clock_gate u_code_gate (
+      .clk         (clk),
+      .enable      (write_code[i] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (code_clk[i])
+    );
+
+    always_ff @(posedge code_clk[i] or negedge rst_n) begin
+      if (!rst_n) begin
+        code[32*i +: 32] <= '0;
+      end else begin
+        code[32*i +: 32] <= access_wdata;
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      code      <= '0;
-      user_maps <= '0;
-    end else begin
-      for (int i = 0; i < 4; i++) begin
-        if (write_code[i]) begin
-          code[32*i +: 32] <= access_wdata;
-        end
-      end
-      for (int i = 0; i < 3; i++) begin
-        if (write_user_map[i]) begin
-          user_maps[32*i +: 32] <= access_wdata;
-        end
+  for (genvar i = 0; i < 3; i++) begin : g_user_map
+    clock_gate u_user_map_gate (
+      .clk         (clk),
+      .enable      (write_user_map[i] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (user_map_clk[i])
+    );
+
+    always_ff @(posedge user_map_clk[i] or negedge rst_n) begin
+      if (!rst_n) begin
+        user_maps[32*i +: 32] <= '0;
+      end else begin
+        user_maps[32*i +: 32] <= access_wdata;
       end
     end
   end
@@ -182,7 +243,16 @@ module register_file
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic shadow_clk;
+
+  clock_gate u_shadow_gate (
+    .clk         (clk),
+    .enable      (take_shadow | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk or negedge rst_n) begin
     if (!rst_n) begin
       shadow_code        <= '0;
       shadow_user_maps   <= '0;
@@ -191,7 +261,7 @@ module register_file
       shadow_amplitude   <= RESET_AMPLITUDE;
       shadow_leak        <= RESET_LEAK;
       shadow_power_shift <= RESET_POWER_SHIFT;
-    end else if (take_shadow) begin
+    end else begin
       shadow_code        <= code;
       shadow_user_maps   <= user_maps;
       shadow_passes      <= passes;
@@ -241,14 +311,23 @@ module register_file
   assign clear_refused = clear_request & ~clear_allowed;
   assign clear_last    = clear_address == 8'hFF;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic clear_clk;
+
+  clock_gate u_clear_gate (
+    .clk         (clk),
+    .enable      (clear_start | clear_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_valid   <= 1'b0;
       clear_address <= 8'd0;
     end else if (clear_start) begin
       clear_valid   <= 1'b1;
       clear_address <= 8'd0;
-    end else if (clear_valid) begin
+    end else begin
       clear_valid   <= ~clear_last;
       clear_address <= clear_address + 8'd1;
     end
@@ -261,21 +340,52 @@ module register_file
   logic [19:0] carrier_cycles_value;
   logic [19:0] slot_cycles_value;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic corr_cycles_clk;
+  logic carrier_cycles_clk;
+  logic slot_cycles_clk;
+
+  clock_gate u_corr_cycles_gate (
+    .clk         (clk),
+    .enable      (corr_cycles_write | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (corr_cycles_clk)
+  );
+
+  clock_gate u_carrier_cycles_gate (
+    .clk         (clk),
+    .enable      (carrier_cycles_write | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (carrier_cycles_clk)
+  );
+
+  clock_gate u_slot_cycles_gate (
+    .clk         (clk),
+    .enable      (slot_cycles_write | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (slot_cycles_clk)
+  );
+
+  always_ff @(posedge corr_cycles_clk or negedge rst_n) begin
     if (!rst_n) begin
-      corr_cycles_value    <= '0;
-      carrier_cycles_value <= '0;
-      slot_cycles_value    <= '0;
+      corr_cycles_value <= '0;
     end else begin
-      if (corr_cycles_write) begin
-        corr_cycles_value <= corr_cycles;
-      end
-      if (carrier_cycles_write) begin
-        carrier_cycles_value <= carrier_cycles;
-      end
-      if (slot_cycles_write) begin
-        slot_cycles_value <= slot_cycles;
-      end
+      corr_cycles_value <= corr_cycles;
+    end
+  end
+
+  always_ff @(posedge carrier_cycles_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carrier_cycles_value <= '0;
+    end else begin
+      carrier_cycles_value <= carrier_cycles;
+    end
+  end
+
+  always_ff @(posedge slot_cycles_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_cycles_value <= '0;
+    end else begin
+      slot_cycles_value <= slot_cycles;
     end
   end
 

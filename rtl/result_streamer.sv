@@ -6,6 +6,7 @@
 module result_streamer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         queue_packet,
   input  logic         queue_carrier,
@@ -55,17 +56,11 @@ module result_streamer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid    <= 2'b00;
-      entry_overrun  <= 2'b00;
-      entry_slot     <= '{default: 3'd0};
-      entry_user_map <= '{default: 16'd0};
       dropped        <= 1'b0;
     end else begin
       dropped <= queue_packet & entry_valid[queue_carrier];
       if (queue_packet & ~entry_valid[queue_carrier]) begin
         entry_valid[queue_carrier]    <= 1'b1;
-        entry_slot[queue_carrier]     <= queue_slot;
-        entry_user_map[queue_carrier] <= queue_user_map;
-        entry_overrun[queue_carrier]  <= queue_overrun;
       end
       if (packet_done) begin
         entry_valid[send_carrier] <= 1'b0;
@@ -103,6 +98,32 @@ module result_streamer (
     end
   end
 
+  // Entry fields, one gate per carrier on its queue write
+  // Each gate also opens while its reset is held. A reset that is already low when simulation starts has
+  // no edge, and the registers behind a closed gate would keep their start values.
+  logic [1:0] entry_clk;
+
+  for (genvar c = 0; c < 2; c++) begin : g_entry
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (queued[c] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[c])
+    );
+
+    always_ff @(posedge entry_clk[c] or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_slot[c]     <= 3'd0;
+        entry_user_map[c] <= 16'd0;
+        entry_overrun[c]  <= 1'b0;
+      end else begin
+        entry_slot[c]     <= queue_slot;
+        entry_user_map[c] <= queue_user_map;
+        entry_overrun[c]  <= queue_overrun;
+      end
+    end
+  end
+
   assign holds      = entry_valid;
   assign held_slot0 = entry_slot[0];
   assign held_slot1 = entry_slot[1];
@@ -130,24 +151,43 @@ module result_streamer (
   assign profile_taken = profile_valid & profile_grant;
   assign granted       = weight_taken | profile_taken;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Packet fields, taken when a packet starts
+  logic packet_start;
+  logic packet_clk;
+
+  assign packet_start = (state == IDLE) & (|entry_valid);
+
+  clock_gate u_packet_gate (
+    .clk         (clk),
+    .enable      (packet_start | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (packet_clk)
+  );
+
+  always_ff @(posedge packet_clk or negedge rst_n) begin
     if (!rst_n) begin
-      state        <= IDLE;
       send_carrier <= 1'b0;
       send_slot    <= 3'd0;
       weight_block <= 4'd0;
-      read_index   <= 7'd0;
       header       <= 32'd0;
+    end else begin
+      send_carrier <= ~entry_valid[0];
+      send_slot    <= entry_valid[0] ? entry_slot[0] : entry_slot[1];
+      weight_block <= entry_valid[0] ? {1'b0, entry_slot[0]} : 4'd6 + {1'b0, entry_slot[1]};
+      header       <= entry_valid[0] ?
+                      {HEADER_TAG, entry_overrun[0], entry_lost[0], 1'b0, 1'b0, 1'b0, entry_slot[0], entry_user_map[0]} :
+                      {HEADER_TAG, entry_overrun[1], entry_lost[1], 1'b0, 1'b1, 1'b0, entry_slot[1], entry_user_map[1]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state        <= IDLE;
+      read_index   <= 7'd0;
     end else begin
       case (state)
         IDLE: begin
           if (|entry_valid) begin
-            send_carrier <= ~entry_valid[0];
-            send_slot    <= entry_valid[0] ? entry_slot[0] : entry_slot[1];
-            weight_block <= entry_valid[0] ? {1'b0, entry_slot[0]} : 4'd6 + {1'b0, entry_slot[1]};
-            header       <= entry_valid[0] ?
-                            {HEADER_TAG, entry_overrun[0], entry_lost[0], 1'b0, 1'b0, 1'b0, entry_slot[0], entry_user_map[0]} :
-                            {HEADER_TAG, entry_overrun[1], entry_lost[1], 1'b0, 1'b1, 1'b0, entry_slot[1], entry_user_map[1]};
             read_index   <= 7'd0;
             state        <= READ;
           end
@@ -204,12 +244,21 @@ module result_streamer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic capture_clk;
+
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (weight_pipe[1] | profile_pipe[1] | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_data <= 64'd0;
     end else if (weight_pipe[1]) begin
       capture_data <= {8'd0, weight_data[47:24], 8'd0, weight_data[23:0]};
-    end else if (profile_pipe[1]) begin
+    end else begin
       capture_data <= profile_data;
     end
   end
@@ -223,11 +272,22 @@ module result_streamer (
   logic        half;
   logic        pop;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      buffer <= '{default: 64'd0};
-    end else if (capture_valid) begin
-      buffer[buffer_write] <= capture_data;
+  logic [3:0] buffer_clk;
+
+  for (genvar i = 0; i < 4; i++) begin : g_buffer
+    clock_gate u_buffer_gate (
+      .clk         (clk),
+      .enable      ((capture_valid & (buffer_write == 2'(i))) | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (buffer_clk[i])
+    );
+
+    always_ff @(posedge buffer_clk[i] or negedge rst_n) begin
+      if (!rst_n) begin
+        buffer[i] <= 64'd0;
+      end else begin
+        buffer[i] <= capture_data;
+      end
     end
   end
 
@@ -280,17 +340,33 @@ module result_streamer (
   assign source_take  = source_valid & upstream_ready;
   assign pop          = source_take & ~header_pending & half;
 
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (packet_start | source_take | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_count <= 8'd0;
+    end else if (packet_start) begin
+      word_count <= 8'd0;
+    end else begin
+      word_count <= word_count + 8'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       header_pending <= 1'b0;
       half           <= 1'b0;
-      word_count     <= 8'd0;
-    end else if ((state == IDLE) & (|entry_valid)) begin
+    end else if (packet_start) begin
       header_pending <= 1'b1;
       half           <= 1'b0;
-      word_count     <= 8'd0;
     end else if (source_take) begin
-      word_count <= word_count + 8'd1;
       if (header_pending) begin
         header_pending <= 1'b0;
       end else begin
@@ -309,14 +385,32 @@ module result_streamer (
   assign output_free    = ~result_tvalid | result_tready;
   assign packet_done    = result_tvalid & result_tready & result_tlast;
 
+  // Skid register, loaded only when the output stalls with a word taken
+  logic skid_clk;
+
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      ((~output_free & source_take) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_data <= 32'd0;
+      skid_last <= 1'b0;
+    end else begin
+      skid_data <= source_data;
+      skid_last <= source_last;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_tvalid <= 1'b0;
       result_tdata  <= 32'd0;
       result_tlast  <= 1'b0;
       skid_valid    <= 1'b0;
-      skid_data     <= 32'd0;
-      skid_last     <= 1'b0;
     end else if (output_free) begin
       if (skid_valid) begin
         result_tvalid <= 1'b1;
@@ -330,8 +424,6 @@ module result_streamer (
       end
     end else if (source_take) begin
       skid_valid <= 1'b1;
-      skid_data  <= source_data;
-      skid_last  <= source_last;
     end
   end
 

@@ -2,6 +2,7 @@
 module sample_buffer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Lane 0 writes
   input  logic         lane0_write_valid,
@@ -39,6 +40,7 @@ module sample_buffer (
   sram_256x64 u_sample0 (
     .clk    (clk),
     .rst_n  (rst_n),
+    .scan_en (scan_en),
     .enable (lane0_write_valid | read_valid),
     .write  (lane0_write_valid),
     .addr   (sample0_address),
@@ -50,6 +52,7 @@ module sample_buffer (
   sram_256x64 u_sample1 (
     .clk    (clk),
     .rst_n  (rst_n),
+    .scan_en (scan_en),
     .enable (lane1_write_valid | read_valid),
     .write  (lane1_write_valid),
     .addr   (sample1_address),

@@ -5,6 +5,7 @@
 module slot_sequencer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         enable,
   input  logic         clearing,
@@ -150,7 +151,6 @@ module slot_sequencer (
       busy                <= 1'b0;
       carrier             <= 1'b0;
       slot                <= 3'd0;
-      user_map            <= 16'd0;
       shadow_load         <= 1'b0;
       correlator_start    <= 1'b0;
       profile_start       <= 1'b0;
@@ -204,7 +204,6 @@ module slot_sequencer (
         end
 
         SELECT: begin
-          user_map            <= slot_user_map;
           correlator_start    <= 1'b1;
           profile_start       <= 1'b1;
           correlator_finished <= 1'b0;
@@ -258,6 +257,26 @@ module slot_sequencer (
     end
   end
 
+  // User map of the carrier-slot, taken in SELECT
+  logic user_map_clk;
+
+  // Each gate also opens while its reset is held. A reset that is already low when simulation
+  // starts has no edge, and the registers behind a closed gate would keep their start values.
+  clock_gate u_user_map_gate (
+    .clk         (clk),
+    .enable      ((state == SELECT) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (user_map_clk)
+  );
+
+  always_ff @(posedge user_map_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      user_map <= 16'd0;
+    end else begin
+      user_map <= slot_user_map;
+    end
+  end
+
   // Packet of the carrier-slot
   assign queue_carrier  = carrier;
   assign queue_slot     = slot;
@@ -305,17 +324,39 @@ module slot_sequencer (
   end
 
   // Without a weight write-back (no active user) the carrier-slot ends with the correlation.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic corr_cycles_clk;
+  logic carrier_cycles_clk;
+
+  clock_gate u_corr_cycles_gate (
+    .clk         (clk),
+    .enable      ((state == SELECT) | correlator_reading | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (corr_cycles_clk)
+  );
+
+  clock_gate u_carrier_cycles_gate (
+    .clk         (clk),
+    .enable      ((state == SELECT) | correlator_reading | lms_last_write | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (carrier_cycles_clk)
+  );
+
+  always_ff @(posedge corr_cycles_clk or negedge rst_n) begin
     if (!rst_n) begin
-      corr_cycles    <= 20'd0;
+      corr_cycles <= 20'd0;
+    end else if (state == SELECT) begin
+      corr_cycles <= 20'd0;
+    end else begin
+      corr_cycles <= carrier_count;
+    end
+  end
+
+  always_ff @(posedge carrier_cycles_clk or negedge rst_n) begin
+    if (!rst_n) begin
       carrier_cycles <= 20'd0;
     end else if (state == SELECT) begin
-      corr_cycles    <= 20'd0;
       carrier_cycles <= 20'd0;
-    end else if (correlator_reading | lms_last_write) begin
-      if (correlator_reading) begin
-        corr_cycles <= carrier_count;
-      end
+    end else begin
       carrier_cycles <= carrier_count;
     end
   end

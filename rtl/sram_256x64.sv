@@ -2,6 +2,7 @@
 module sram_256x64 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  addr,
@@ -33,16 +34,32 @@ module sram_256x64 (
     .A_BIST_BM   (64'd0)
   );
 
-  // Macro output goes straight into rdata, nothing else in that cycle
+  // Read data, clocked only in the cycle after a read
+  logic read_clk;
+
+  // Each gate also opens while its reset is held. A reset that is already low when simulation
+  // starts has no edge, and the registers behind a closed gate would keep their start values.
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_pending | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
-      rdata <= '0;
     end else begin
       read_pending <= enable & ~write;
-      if (read_pending) begin
-        rdata <= macro_dout;
-      end
+    end
+  end
+
+  // Macro output goes straight into rdata, nothing else in that cycle
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rdata <= '0;
+    end else begin
+      rdata <= macro_dout;
     end
   end
 

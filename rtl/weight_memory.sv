@@ -5,6 +5,7 @@
 module weight_memory (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   input  logic          lms_valid,
   input  logic          lms_write,
@@ -71,6 +72,7 @@ module weight_memory (
   sram_256x48 u_weight0 (
     .clk   (clk),
     .rst_n (rst_n),
+    .scan_en (scan_en),
     .enable(bank_enable[0]),
     .write (write),
     .addr  (address),
@@ -82,6 +84,7 @@ module weight_memory (
   sram_256x48 u_weight1 (
     .clk   (clk),
     .rst_n (rst_n),
+    .scan_en (scan_en),
     .enable(bank_enable[1]),
     .write (write),
     .addr  (address),
@@ -93,6 +96,7 @@ module weight_memory (
   sram_256x48 u_weight2 (
     .clk   (clk),
     .rst_n (rst_n),
+    .scan_en (scan_en),
     .enable(bank_enable[2]),
     .write (write),
     .addr  (address),
@@ -104,6 +108,7 @@ module weight_memory (
   sram_256x48 u_weight3 (
     .clk   (clk),
     .rst_n (rst_n),
+    .scan_en (scan_en),
     .enable(bank_enable[3]),
     .write (write),
     .addr  (address),

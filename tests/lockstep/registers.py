@@ -228,6 +228,7 @@ class Design:
                 self.gates[name] = cell
                 self.gate_outputs[netlist.find(netlist.bits(cell.connections["GCLK"])[0])] = name
         self.registers = {}
+        self.whole = {}
         self.order = []
         for cell in netlist.cells:
             if cell.kind in FLOPS:
@@ -342,9 +343,27 @@ def reset_condition(scope, reset):
 def write_checker(rows, unmatched, design, out, max_report):
     problems = []
     listed = {row["name"] for row in rows}
+
+    # A 1.2 register written in parts, one per gate, is named by its part selects; the parts of one
+    # signal together stand for the 1.1 register of that signal's name
+    whole = {}
+    for name, entry in design.registers.items():
+        base = re.sub(r"\[[0-9:]+\]$", "", name)
+        if base == name or base in design.registers:
+            continue
+        merged = whole.setdefault(base, {"bits": 0, "clocks": set(), "resets": set()})
+        merged["bits"] += entry["bits"]
+        merged["clocks"].add(entry["clock"])
+        merged["resets"].add(entry["reset"])
+
     for row in rows:
         name = row["name"]
         counterpart = design.registers.get(name)
+        if counterpart is None and name in whole and len(whole[name]["clocks"]) == 1 \
+                and len(whole[name]["resets"]) == 1:
+            counterpart = {"bits": whole[name]["bits"], "clock": next(iter(whole[name]["clocks"])),
+                           "reset": next(iter(whole[name]["resets"]))}
+            design.whole[name] = counterpart
         if counterpart is None:
             if name not in unmatched:
                 problems.append(f"{name} ({row['bits']} bits, {row['clock']}) has no register of that name in 1.2")
@@ -439,7 +458,7 @@ def write_checker(rows, unmatched, design, out, max_report):
         for row in compared:
             if row["clock"] != clock:
                 continue
-            key = (row["reset"], design.registers[row["name"]]["reset"])
+            key = (row["reset"], (design.registers.get(row["name"]) or design.whole[row["name"]])["reset"])
             groups.setdefault(key, []).append(row)
         for (reset11, reset12), members in sorted(groups.items(), key=lambda item: str(item[0])):
             conditions = [condition for condition in (reset_condition(reference, reset11),

@@ -255,11 +255,22 @@ foreach inst [$block getInsts] {
     lappend spare_cells $inst
   }
 }
-array unset tile_cells
+# A group counts in the tile that holds its centre, since legalization can push a cell of a group at a
+# tile's edge over into the next tile (group spare_10_0 in the first 1.2 placement)
+array unset group_x
+array unset group_y
+array unset group_members
 foreach inst $spare_cells {
   set box [$inst getBBox]
-  set x [um [expr { ([$box xMin] + [$box xMax]) / 2 }]]
-  set y [um [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  set group [join [lrange [split [$inst getName] _] 0 2] _]
+  lappend group_x($group) [um [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+  lappend group_y($group) [um [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  lappend group_members($group) $inst
+}
+array unset tile_cells
+foreach group [array names group_members] {
+  set x [expr { [tcl::mathop::+ {*}$group_x($group)] / [llength $group_x($group)] }]
+  set y [expr { [tcl::mathop::+ {*}$group_y($group)] / [llength $group_y($group)] }]
   set home outside
   foreach tile $tiles {
     lassign $tile column row x0 y0 x1 y1
@@ -268,7 +279,10 @@ foreach inst $spare_cells {
       break
     }
   }
-  lappend tile_cells($home) [[$inst getMaster] getName]
+  # The resizer may give a spare flop more drive, as any flop of a scan chain
+  foreach inst $group_members($group) {
+    lappend tile_cells($home) [regsub {^sg13g2_sdfrbpq_[0-9]+$} [[$inst getMaster] getName] sg13g2_sdfrbpq_1]
+  }
 }
 set groups 0
 set rooms 0

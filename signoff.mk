@@ -27,6 +27,8 @@ signoff: eco
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-command || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
+	$(MAKE) --no-print-directory power-breakdown POWER_RUN="$(SIGNOFF_RUN_NAME)" || status=1; \
+	$(MAKE) --no-print-directory power-breakdown-fails || status=1; \
 	$(MAKE) --no-print-directory integration-tables INTEGRATION_RUN="$(SIGNOFF_RUN_NAME)" || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory handoff-check-fails || status=1; \

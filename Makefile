@@ -53,6 +53,7 @@ early:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(EARLY_ODB) --out build/signoff/early
 
 include tb/bench.mk
+include tests/extra/design_rules.mk
 include flow/flow.mk
 include tests/scan_flush/scan_flush.mk
 include tests/four_state/four_state.mk

@@ -39,6 +39,14 @@ top = "beam_searcher_tb"
 files = ["tb/beam_searcher_tb.sv"]
 plusargs = ["+test=fifo_full_release"]
 
+# The same bench with the memory enable and reset value rules of tests/extra/design_rules.sv bound in.
+# The clear case is the shortest run that reads and writes all eight SRAMs, and the resets run has the
+# core resets that begin with a falling edge, which the reset value rule judges.
+[[extra_bench]]
+top = "beam_searcher_tb"
+files = ["tb/beam_searcher_tb.sv", "tests/extra/design_rules.sv"]
+plusargs = ["+test=clear", "+test=resets"]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -121,7 +121,7 @@ Release 1.1
 -----------
 
 The plan of the loss flag ECO (doc/plan.rst, Release 1.1) was read the same way. The bench runs named
-here are those of the ECO's patched copy (eco/eco1).
+here are those of the ECO's patched copy, which is the locked bench of tb/ since release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +157,35 @@ here are those of the ECO's patched copy (eco/eco1).
      - low
      - ID[7:0] becomes 0x02
      - bench ``resets``, ``reset_min``, ``core_reset_ctrl`` and ``errors`` read ID against 0x02, and ``clear`` reads every register against the model
+
+Release 1.2
+-----------
+
+The power recovery plan (doc/plan.rst, Release 1.2) was read for cases in which a clock gate changes what
+a register holds, in which the tree or the gates break a sign-off limit, and in which the spare cells
+escape scan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A gate opened on its unit's busy state loses loads made while the unit is idle. With CONTROL.enable written to 0 between carrier-slots, the loss flags behind a closed gate stay 0, and the first packet after re-enable reads lost = 0 where 1.1 reads 1. The sequencer's start test, the slot-mismatch skip and the queue write at LMS done are lost the same way
+     - high
+     - A gate's enable is exactly the load condition of its registers, the select of the mux it replaces (and open while their reset is held). No busy or idle state is an enable
+     - the locked 1.1 bench on the RTL and on the final netlist (sign-off's bench and gatesim), and make lockstep, which compares every 1.1 register with its 1.2 counterpart in every cycle of every bench run and fails on a copy whose loss flags sit behind a gate opened by the streamer's busy state (make lockstep-fails)
+   * - P2
+     - Larger leaf clusters and gates driving their registers directly break the clock fanout limit and the gate's slew. Sign-off holds nets to a fanout of 8, clock nets too, and a gate in front of a 20-flop FIFO word has a fanout of 20
+     - high
+     - Leaf clusters stay at 8 sinks and leaf power is recovered by the leaf cell (buf_4) and branch sizing. Each gate drives its registers through leaf buffers of its own subtree. The gate's enable setup counts from its own clock arrival
+     - sign-off's electrical and clocks checks at every corner, and its slack check, which times each gate's enable at the slow corner
+   * - P3
+     - Spare flops with clock and reset tied off sit outside every chain, so the block is no longer full scan, they never shift, and a metal-only change that takes one must route a clock into a full leaf and re-stitch a chain
+     - medium
+     - Spare flops sit on the core clock and reset before the tree, are sinks of their nearest leaf cluster, and are stitched into the core chain of their neighbourhood with their data input tied. Spare gates keep tied inputs, open outputs and dont_touch
+     - the scan flush through every chain of the final netlist, spares included; chain lengths of at most 500 in the floorplan check; the floorplan check's count of spare groups per tile, which fails on a placement without them (make spare-check-fails)

@@ -363,3 +363,87 @@ changed are routed again. flow/eco1/round.tcl then repairs in rounds on the sign
 buffers and sizing only the ECO's own cells, while every 1.0 instance and every clock net is kept from the
 resizer. The 1.0 closure rounds could not be reused, because they start from the base layout, write into
 1.0's results, and split clock nets and move cells freely.
+
+Release 1.2: power recovery
+---------------------------
+
+Release 1.2 is a new base layer with the function of 1.1. On the workload, 1.1 draws 78.9 mW at the
+typical corner in func, and release 1.2 must draw at most 63.0 mW, 20% less. The outline, pins, pin order
+and macro places stay those of 1.0, so the chip sees a new timing model and new power figures but the same
+abstract pins. The loss flag now stands in rtl/, model/, tb/ and tests/cases/, and the bench and its cases
+are release 1.1's patched copy, unchanged. The ECO's patches, configuration and scripts left main with
+this release, so release 1.0 rebuilds from commit 4f5c576 and release 1.1 from c6d6a07.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+We split 1.1's sign-off power by class and unit before changing anything (run record power-breakdown).
+The clock tree takes 38.4 mW, and the register clock pins another 26.1 mW. The tree builder had put a
+buf_16 in every position, so 1,418 leaf buffers of 17 fF input each drove 6.3 clock pins on average.
+3,783 registers without a clock gate reloaded themselves through a mux on every edge, and 3,245 of them
+changed in fewer than 1% of the cycles. These two figures decide the work, since the data path and the
+SRAMs together draw under 10 mW.
+
+Clock tree
+~~~~~~~~~~
+
+Sign-off holds every net to a fanout of 8, clock nets too, so the leaf clusters stay at 8 sinks. The leaf
+cell is a buf_4 (3.7 fF input), which drives eight scan flop clock pins of 2.9 fF and their wire within
+the slew limits. The tree builder keeps buf_16 for the root and the branches, because smaller branch cells
+cost 0.15 to 0.2 ns of insertion at the slow corner (run record clock-tree-1.2). After the tree,
+flow/clock_sizing.tcl then sizes each branch buffer from the leaves up, to the smallest buffer whose input
+capacitance times an effort of 6 covers its load. On 1.0's placement the tree's power fell from 38.1 to
+21.4 mW at the tree stage, with the core insertion at 2.686 ns against 2.672 (estimated wires, slow
+corner).
+
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Every group of at least 8 registers whose load enable is high in fewer than half of the workload's cycles
+gets a clock gate through the clock_gate wrapper, and the recirculating mux in front of it goes. 1.2 adds
+82 such gates over about 2,840 flops: the register file's parameters and their shadow copies, the lane
+FIFO words and read side, the SRAM read registers, and registers of the profile unit, the streamer, the
+sequencer, the control port, the LMS controller and the correlator's pass counter. A gate's enable is the
+load condition of its registers, that is the select of the mux it replaces, and never a unit's busy or
+idle state. The loss flags, the packet queue, the skip and status bits and the sequencer's start logic load
+while their units are idle, and a gate opened by a busy state would lose those loads.
+
+Each enable is also open while its registers' reset is held. The registers reset asynchronously, so this
+changes nothing in silicon, but in simulation a reset that is already low at time zero has no edge, and
+registers behind a closed gate would keep their start values. The test enable is scan_en, which holds
+every gate open in shift. The lane capture flops at the pins stay ungated, since their insertion and
+D - L spread are budgeted, and the lane FIFO gates sit behind them. Before the tree is built, each gate is
+moved to the centre of its registers, and the tree builder gives each gated net its own subtree of leaf
+buffers, so no gate drives more than 8 registers directly.
+
+The bench is locked at 1.1, so the 1.2 RTL is also compared with 1.1's register by register. make
+lockstep builds both designs into one simulation, drives them from the same bench, and compares every 1.1
+register with its 1.2 counterpart at every edge of its clock, in every run of the bench. A register behind
+a closed gate holds where 1.1's mux reloaded the same value, so every register must match in every cycle.
+The same run writes each gate's enable duty on the workload.
+
+The SRAM chip enables were already asserted only in cycles that read or write, so they did not change.
+The multiplier operands were left as they are, since holding them would change register values against
+1.1.
+
+Spare cells
+~~~~~~~~~~~
+
+Groups of spare cells are spread over the standard-cell area for later metal-only changes. The core is
+cut into 11 x 7 tiles of about 209 x 205 um, and every tile with at least 45% of its area outside the SRAMs
+and their halos gets a group: 55 groups. A group holds two nand2, two nor2, two inverters, a mux2, a buf_4
+and a scan flop, with one tielo and one tiehi for their inputs (11 cells). The cells are added after global
+placement and named spare_<column>_<row>_<kind>. The gates have tied inputs, open outputs and dont_touch.
+The flops sit on the core clock and core reset before the tree is built, so each is a sink of its nearest
+leaf cluster, and the scan stitching puts each into the core chain of its neighbourhood with its data input
+tied low. They are left free of dont_touch, because a dont_touch flop stops the tree builder. The 17 core
+chains then hold 497 flops each. doc/generated/spares.rst lists every group.
+
+Crossing bound
+~~~~~~~~~~~~~~
+
+Each clock-domain crossing is bounded by the shorter of its launch and capture periods. A Gray pointer bit
+bounded by the slower clock's period can take longer than the faster clock needs to launch the next code,
+and two successive codes can then reach the synchronizer out of order. Core to lane is therefore held to
+7.2338 ns in place of 8.138, and core to control to 7.2338 ns in place of 20. The worst slack of each clock
+pair against its bound is in the release's run record.

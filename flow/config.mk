@@ -95,7 +95,8 @@ export MAX_ROUTING_LAYER = Metal5
 # here and are sized for their load after the tree (clock_sizing.tcl). CTS_ARGS replaces the tree
 # builder's other settings, so they are repeated as flags.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 200 \
-  -sink_clustering_size 8 -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4
+  -sink_clustering_size 8 -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4 \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 100
 export HOLD_SLACK_MARGIN = 0.05
 # Headroom on the Liberty slew and capacitance limits, which routed wires beside others overran (run
 # signoff-freeze: 2.609 ns against 2.507 and 374 fF against 300 on LMS fanout nets)

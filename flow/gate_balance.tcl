@@ -10,6 +10,7 @@
 
 set ::gate_skew_ns 0.45
 set ::gate_buffer_cell sg13g2_buf_8
+set ::gate_register_root clkbuf_0_core_clk_regs
 
 # Latest rising clock arrival at a pin at the slow corner, in ns ("" when the pin has none)
 proc gate_arrival { pin } {
@@ -79,7 +80,10 @@ proc gate_balance { } {
       lappend gates $cell
     }
   }
-  # Latest core register: every flop clock pin on core_clk
+  # Latest core register: every flop clock pin on core_clk, from an up-to-date timing graph
+  utl::redirectStringBegin
+  report_worst_slack -max
+  utl::redirectStringEnd
   set latest 0.0
   foreach pin [get_pins -hierarchical */CLK] {
     set arrival [gate_arrival $pin]
@@ -90,10 +94,21 @@ proc gate_balance { } {
   utl::info FLW 9700 [format "Core clock: latest register at %.3f ns, %d clock gates." $latest [llength $gates]]
   set added 0
   set buffer [lindex [get_lib_cells */$::gate_buffer_cell] 0]
+  # The register tree's root buffer is balanced like a gate, since its registers arrive early once the
+  # tree builder's delay buffers are gone (clock_gates_lift.tcl)
+  set points {}
   foreach gate $gates {
+    lappend points [list $gate CLK GCLK]
+  }
+  set register_root [get_cells -quiet $::gate_register_root]
+  if { [llength $register_root] == 1 } {
+    lappend points [list $register_root A X]
+  }
+  foreach point $points {
+    lassign $point gate input_pin output_pin
     set name [get_full_name $gate]
-    set clk [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
-    set sinks [gate_sinks [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]]
+    set clk [get_pins -of_objects $gate -filter "lib_pin_name == $input_pin"]
+    set sinks [gate_sinks [get_pins -of_objects $gate -filter "lib_pin_name == $output_pin"]]
     set range [gate_range $sinks]
     if { $range eq {} } {
       continue

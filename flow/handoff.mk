@@ -113,3 +113,12 @@ handoff-check-fails:
 	  echo "handoff-check failed on: $$failed, not on the two broken views alone"; exit 1; \
 	fi
 	@echo "handoff-check failed on the broken abstract and model, as it must"
+
+# Timing arcs and LEF of these views against another release's (flow/compare_views.py)
+VIEWS_OLD ?=
+
+.PHONY: compare-views
+
+compare-views:
+	@test -n "$(VIEWS_OLD)" || { echo "compare-views: FAIL, give VIEWS_OLD, the other release's hand-off folder"; exit 1; }
+	python3 flow/compare_views.py $(VIEWS_OLD) $(HANDOFF_OUT)

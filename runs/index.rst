@@ -64,6 +64,8 @@ Records:
   queue cycle, the probe that it catches, and the ECO configuration's function checks with it.
 - clock-tree-1.2.rst: tree cells for release 1.2 judged at the tree stage on release 1.0's placement,
   power and core insertion for five cell choices.
+- gates-1.2.rst: the 82 register clock gates of release 1.2 by unit with their enable duty on the
+  workload, and the lockstep and sign-off function checks on that RTL.
 - power-breakdown.rst: release 1.1's sign-off power split by class, unit and clock domain, with the
   method for register clock pins and where the power goes, as the base for release 1.2.
 

@@ -18,6 +18,7 @@ UNITS = {
 }
 OTHER = "#a5b1c2"
 MACRO = "#f6c744"
+SPARE = "#000000"
 
 # Cell sizes from the LEF views
 sizes = {}
@@ -58,6 +59,8 @@ for name, master, x, y, orient in pattern.findall(section):
     x0, y0 = int(x) / units, int(y) / units
     if master.startswith("RM_IHPSG13"):
         color = MACRO
+    elif name.startswith("spare_"):
+        color = SPARE
     else:
         color = UNITS.get(name.replace("\\", "").split("/")[0], OTHER)
     top.shapes(layer_of(color)).insert(pya.DBox(x0, y0, x0 + width, y0 + height))

@@ -127,12 +127,12 @@ Scan
 ----
 
 Every flop is a rising-edge ``sg13g2_sdfrbpq`` scan flop. The flow stitches 20 chains by placement, each
-within one clock, on scan_in[N] and scan_out[N] (run signoff-1.0):
+within one clock, on scan_in[N] and scan_out[N]. With the 55 spare flops (make ci-flow of release 1.2):
 
 ============== =========== ====================
 Chains         Clock       Flops per chain
 ============== =========== ====================
-0 to 16        core_clk    493 or 494
+0 to 16        core_clk    497
 17             lane0_clk   207
 18             lane1_clk   207
 19             ctrl_clk    79
@@ -201,35 +201,26 @@ The generated tables of these notes come from the final layout and its sign-off 
 It needs the clock tables of the same layout (``make clock-tables-final``) and writes
 doc/generated/pins.rst, lane_windows.rst and clock_tables.rst.
 
-Release 1.1 views
------------------
+Release 1.2 changes
+-------------------
 
-Release 1.1 changes the block by an ECO on 1.0's layout (doc/plan.rst, Release 1.1), so its views replace
-1.0's with no change at the pins. A comparison of the two releases' views (flow/eco1/compare_views.py,
-run signoff-1.1 against run signoff-1.0) gives the list below. The release run signoff-1.1-clean wrote
-the same views: its LEF, timing models, netlists, SDC files and SPEF files equal run signoff-1.1's once
-the comment lines that name the source are left out.
+Release 1.2 is a new base layer with 1.1's function: the same ports, registers and packets, and ID[7:0]
+still 0x02. What the chip sees change:
 
-* The LEF is unchanged but for its first comment line, which names the database it was written from.
-* Of 998 timing arcs and pin capacitances in each timing model, 153 moved by 1 ps or more at the slow
-  corner (150 typical, 143 fast), none added or removed. The largest moves are on the result stream,
-  where the ECO's cones load result_tready behind its port buffer and read result_tvalid's register:
-
-  ================================== ============ ============ ============
-  Arc                                Slow         Typical      Fast
-  ================================== ============ ============ ============
-  result_tready setup                +66 ps       +38 ps       +22 ps
-  result_tready hold                 -44 ps       -25 ps       -15 ps
-  result_tvalid clock to output      +41 ps       +25 ps       +16 ps
-  result_tdata clock to output       +9 ps        +6 ps        +4 ps
-  scan_in setup, scan_out            +15 ps       +9 ps        +6 ps
-  core_clk min clock tree path       +11 ps       +6 ps        +4 ps
-  control port arcs                  up to 5 ps   up to 3 ps   up to 4 ps
-  ================================== ============ ============ ============
-
-The result stream's budgets of 0.0 to 3.6 ns (input) and 0.0 to 3.3 ns (output) still hold, with the
-block's own slack on those ports positive at every corner in run signoff-1.1. The chip should time the
-result stream again with the 1.1 views.
+* Power. The block draws less on the sustained workload, chiefly in its clock network (register clock
+  gates, buf_4 leaves and sized branches of the core clock tree). The figures of the release run are in
+  the README and in run record power-breakdown, by class and by unit.
+* Timing models. The views are written from a new layout, so every arc moves. ``make compare-views
+  VIEWS_OLD=<release 1.1's build/handoff>`` lists the moves by corner. The core clock's insertion, which the
+  result stream and control port budgets count from, is in the clock tables below.
+* LEF pins. The outline, pin places, pin order and macro places are 1.0's. ``make lef-pins`` compares the
+  class, size, origin and every pin shape of build/handoff/beam_searcher.lef with
+  doc/generated/lef_pins_1.1.txt, written from release 1.1's hand-off LEF (run signoff-1.1-clean, commit
+  c6d6a07), and fails on any difference. Obstructions and antenna data are not compared. ``make signoff``
+  runs it after the hand-off views.
+* Spare cells, listed above, for later metal-only changes.
+* Crossing bound. Every clock-domain crossing is held to the shorter of its two periods, so core to lane
+  and core to control paths are bounded by 7.2338 ns.
 
 Sign-off status
 ---------------

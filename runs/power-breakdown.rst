@@ -185,5 +185,56 @@ logic between clocks follows the launching registers, which is an estimate where
 Release 1.2
 -----------
 
-The figures of release 1.2 are added here, in the same tables and from the same command, once its
-sign-off run exists.
+Release 1.2's sign-off run (signoff-1.2, ``make signoff`` of commit 62bc737 from a clean checkout) gives
+44.72 mW on the same workload, against 1.1's 78.92 mW: 43% less, and 18.3 mW inside the 63.0 mW goal. The
+breakdown was made with the same command on that run's power table and final netlist, with the lockstep
+check's duty table (make lockstep at d2ffcc9) for the gates::
+
+    make power-breakdown POWER_DIR=<run>/build/signoff/beam_searcher/power \
+      POWER_NETLIST=<run>/build/flow/results/ihp-sg13g2/beam_searcher/eco/6_final.v \
+      POWER_DUTY=build/lockstep/duty.tsv POWER_RUN="signoff-1.2, make signoff of commit 62bc737"
+    power_breakdown: PASS 44.719 mW booked of 44.719 mW
+
+======================= ============ ============ ===========
+Class                   1.1 (mW)     1.2 (mW)     Change (mW)
+======================= ============ ============ ===========
+Clock tree cells        38.341       18.291       -20.050
+Clock gates             0.041        0.221        +0.180
+Register clock pins     26.089       11.866       -14.223
+Register data           5.231        5.325        +0.094
+Combinational logic     7.223        7.027        -0.196
+SRAMs                   1.971        1.972        +0.001
+Leakage                 0.019        0.017        -0.002
+Total                   78.915       44.719       -34.196
+======================= ============ ============ ===========
+
+The tree's 1,645 leaf cells (1,189 of them buf_4) draw 6.68 mW with their nets, where 1.1's 1,421 leaves
+drew 23.27 mW. The cells above the leaves draw 10.61 mW (12.58 in 1.1), and 611 load cells that the tree
+builder added for balance draw 1.23 mW. Of the 8,942 registers, 7,933 now sit behind clock gates, and
+their clock pins draw 6.39 mW. The 1,009 registers that still take every edge draw 5.48 mW, and 869 of
+them change in fewer than 1% of their cycles (4.81 mW): the sequencer's counters, the result stream
+registers and the profile unit's operand and product registers, whose enables load more than half of the
+cycles or on every edge in 1.1 (run record gates-1.2).
+
+================== ============ ============
+Unit               1.1 (mW)     1.2 (mW)
+================== ============ ============
+u_lms              24.490       21.706
+u_profile_unit     11.361       5.351
+shared tree        13.309       5.139
+u_weight_memory    5.288        3.073
+u_correlator       2.938        2.710
+u_lane0, u_lane1   6.151        2.370
+u_register_file    5.793        1.148
+u_streamer         4.399        1.094
+u_sequencer        1.071        0.888
+u_sample_buffer    1.657        0.553
+u_control_port     1.124        0.316
+u_profile_store    1.174        0.175
+others             0.160        0.196
+Total              78.915       44.719
+================== ============ ============
+
+The LMS engine is now half of the block's power. Its four slice gates are open 46.7% of the cycles on
+the workload, so its 2,380 gated registers and their subtrees still draw 12.8 mW, and its data path
+another 10 mW. That is where a later release would look.

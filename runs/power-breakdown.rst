@@ -236,5 +236,5 @@ Total              78.915       44.719
 ================== ============ ============
 
 The LMS engine is now half of the block's power. Its four slice gates are open 46.7% of the cycles on
-the workload, so its 2,380 gated registers and their subtrees still draw 12.8 mW, and its data path
+the workload, so its clock tree and register clock pins still draw 11.7 mW, and its data path
 another 10 mW. That is where a later release would look.

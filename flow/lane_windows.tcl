@@ -223,11 +223,22 @@ foreach lane {lane0 lane1} {
   set clock ${lane}_clk
   set period [get_property [get_clocks $clock] period]
   set clock_load [get_pins -of_objects [get_nets $clock] -filter "direction == input"]
-  if { [llength $clock_load] != 1 } {
-    cannot_measure "$clock drives [llength $clock_load] pins, expected one root buffer"
+  # One root buffer for the registers, and one more for the lane FIFO's clock gates since 1.2
+  if { [llength $clock_load] < 1 || [llength $clock_load] > 2 } {
+    cannot_measure "$clock drives [llength $clock_load] pins, expected one or two root buffers"
   }
-  set pin_delay_early [clock_arrival [lindex $clock_load 0] $clock min]
-  set pin_delay_late [clock_arrival [lindex $clock_load 0] $clock max]
+  set pin_delay_early ""
+  set pin_delay_late ""
+  foreach load $clock_load {
+    set early [clock_arrival $load $clock min]
+    set late [clock_arrival $load $clock max]
+    if { $pin_delay_early eq "" || $early < $pin_delay_early } {
+      set pin_delay_early $early
+    }
+    if { $pin_delay_late eq "" || $late > $pin_delay_late } {
+      set pin_delay_late $late
+    }
+  }
   sta::set_cmd_units -capacitance fF
   sta::redirect_string_begin
   report_net -digits 2 $clock

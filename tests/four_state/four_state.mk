@@ -52,7 +52,7 @@ four-state:
 # The check must fail on a netlist whose ctrl_rdata[0] flop has lost its reset (tied inactive)
 four-state-fails:
 	@mkdir -p $(FOUR_STATE_BUILD)
-	sed "/ctrl_rdata.0.\$$_DFFE/,/);/s/RESET_B(\([^)]*\))/RESET_B(1'b1)/" $(FOUR_STATE_NETLIST) > $(FOUR_STATE_BUILD)/no_reset.v
+	sed "/ctrl_rdata.0.\$$_DFF/,/);/s/RESET_B(\([^)]*\))/RESET_B(1'b1)/" $(FOUR_STATE_NETLIST) > $(FOUR_STATE_BUILD)/no_reset.v
 	@if cmp -s $(FOUR_STATE_NETLIST) $(FOUR_STATE_BUILD)/no_reset.v; then echo "four-state-fails: the reset was not cut"; exit 1; fi
 	@if $(MAKE) --no-print-directory four-state FOUR_STATE_NETLIST=$(FOUR_STATE_BUILD)/no_reset.v FOUR_STATE_BUILD=$(FOUR_STATE_BUILD)/bad \
 	    > $(FOUR_STATE_BUILD)/fails.log 2>&1; then \

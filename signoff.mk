@@ -77,4 +77,4 @@ four-state-final:
 	$(MAKE) --no-print-directory four-state FOUR_STATE_NETLIST=$(FINAL_RESULTS)/6_final.v
 
 scan-flush-final:
-	$(MAKE) --no-print-directory scan-flush SCAN_DB=$(FINAL_ODB) SCAN_CHAIN_LIST=$(FINAL_RESULTS)/scan_chains.txt
+	$(MAKE) --no-print-directory scan-flush SCAN_DB=$(FINAL_ODB) SCAN_CHAIN_LIST=$(FLOW_RESULTS)/scan_chains.txt

@@ -225,13 +225,15 @@ still 0x02. What the chip sees change:
 Sign-off status
 ---------------
 
-The views come from release 1.1, commit c6d6a07 (run signoff-1.1-clean, ``make signoff`` from a clean
-checkout in one piece, on the ECO's layout), whose sign-off ended SIGNOFF PASS in both modes at every
-corner, as did ``signoff run --release`` at that commit. Release 1.0's views (commit 4f5c576, run
-signoff-1.0) stay with that release. The
-core clock's insertion delay is 2.574 ns at the slow corner (1.176 ns fast), within the plan's 2.7 ns,
-and the result stream and control port budgets count from the mean arrival of the core and control clocks
-at their registers, so the chip times those ports with this insertion. What the block's sign-off leaves to the chip:
+The views come from release 1.2, commit 62bc737 (run signoff-1.2, ``make signoff`` from a clean checkout
+in one piece). That run is not signed off: two SRAM pins are over their slew and capacitance limits at
+the slow corner, and the core clock's insertion is 2.849 ns and its skew 0.662 ns at the slow corner,
+against the plan's 2.7 and 0.6 ns (1.287 and 0.332 ns fast). Setup and hold are met at every corner in
+both modes. The result stream and control port budgets count from the mean arrival of the core and control
+clocks at their registers, so the chip times those ports with this insertion. Release 1.1's views (commit
+c6d6a07, run signoff-1.1-clean) and 1.0's (commit 4f5c576, run signoff-1.0) stay with those releases.
+
+What the block's sign-off leaves to the chip:
 
 * The density rules were not run, because the block carries no fill. The chip's fill must cover it.
 * The timing models carry no on-chip variation and no shift mode (see Hand-off views).

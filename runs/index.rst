@@ -62,6 +62,8 @@ Records:
   earlier sign-off of the same layout, and the own checks.
 - queue-cycle.rst: after release 1.1, the ECO bench's sweep of a loss of alignment across carrier 1's
   queue cycle, the probe that it catches, and the ECO configuration's function checks with it.
+- signoff-1.2.rst: the release run of 1.2 (make signoff of 62bc737 from a clean checkout), its sign-off
+  and own checks, the core clock tables and the crossing slacks, and the third ECO round tried after it.
 - clock-tree-1.2.rst: tree cells for release 1.2 judged at the tree stage on release 1.0's placement,
   power and core insertion for five cell choices.
 - gates-1.2.rst: the 82 register clock gates of release 1.2 by unit with their enable duty on the

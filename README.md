@@ -24,13 +24,13 @@ orange, the control logic in dark grey, the spare cells in black and the eight S
 | Clock-pin slew, port-register skew | 150 ps at typical; 0.5 / 0.6 ns | 125.0 ps; 0.416 ns (core, slow) |
 | Core clock insertion and skew, slow / fast | 2.7, 0.6 ns | **insertion 2.849** / 1.287, **skew 0.662** / 0.332, pending (own clock tables) |
 | Lane capture skew, insertion, D - L spread, slow / fast | 0.5, 2.7, 0.6 ns | lane 0: 0.026 / 0.014, 1.000 / 0.425, 0.114 / 0.032; lane 1: 0.031 / 0.021, 1.087 / 0.454, 0.087 / 0.029 |
-| Crossings, worst register-to-register slack against the 7.2338 ns bound (slow) | not negative | lane 0 / lane 1 to core +4.890 / +5.127, core to lane 0 / lane 1 +6.065 / +6.289, control to core +6.208, core to control +6.236 ns |
-| Scan chains | at most 500 flops, one clock each | 20 chains: 17 core of 497 (55 spare flops among them), 207, 207, 79 |
+| Crossings, worst register-to-register slack against the 7.2338 ns bound (slow; own OpenSTA session on the run's database and extraction) | not negative | lane 0 / lane 1 to core +4.890 / +5.127, core to lane 0 / lane 1 +6.065 / +6.289, control to core +6.208, core to control +6.236 ns |
+| Lane windows at the pins, worst margin against the hub's 0.7 to 3.6 ns launch, slow / fast | not negative | setup 4.078 / 4.228 ns, hold 0.372 / 0.537 ns (own check with the script of c88d615, on the run's layout) |
+| Scan chains | at most 500 flops, one clock each | 20 chains: 17 core of 497 (55 spare flops among them), 207, 207, 79; all 20 flush on the final database (own check, c3abd1a) |
 | Spare cells | about 60 groups, one per 200 x 200 um of rows | 55 groups of 11 cells (doc/generated/spares.rst) |
 | Die area | 3,372,000 to 3,380,000 um2 | 3,376,190 um2 (outline, pins and macros of 1.0; LEF pins equal 1.1's) |
 | IR drop, antennas, DRC, LVS | 3% per rail, clean | IR drop 0.066% per rail; 0 antenna faults; DRC clean with the kit's extra rules (density rules not run, no fill); LVS clean |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.0% / 97.9%; 27 of 30 by the top bench alone, 29 of 30 with the extra bench, 20 of 20 in control logic |
-
 
 The specification is in doc/: the plan (architecture, floorplan, clocking, the RTL freeze and the three
 releases), the interface (ports, registers, packets and number formats), the integration notes for the

@@ -210,9 +210,12 @@ still 0x02. What the chip sees change:
 * Power. The block draws less on the sustained workload, chiefly in its clock network (register clock
   gates, buf_4 leaves and sized branches of the core clock tree). The figures of the release run are in
   the README and in run record power-breakdown, by class and by unit.
-* Timing models. The views are written from a new layout, so every arc moves. ``make compare-views
-  VIEWS_OLD=<release 1.1's build/handoff>`` lists the moves by corner. The core clock's insertion, which the
-  result stream and control port budgets count from, is in the clock tables below.
+* Timing models. The views are written from a new layout. ``make compare-views VIEWS_OLD=<release 1.1's
+  build/handoff>`` lists the moves by corner: against run signoff-1.1-clean's views, 809 of 998 arcs and
+  pin capacitances of run signoff-1.2's moved by 1 ps or more at the slow corner (782 typical, 757 fast),
+  none added or removed. The result stream's clock-to-output arcs moved by up to 0.52 ns and
+  result_tready's setup by up to 0.26 ns at the slow corner, so the chip must time the result stream again
+  with the 1.2 views. The LEF differs from 1.1's in its obstructions (394 lines), not in its pins.
 * LEF pins. The outline, pin places, pin order and macro places are 1.0's. ``make lef-pins`` compares the
   class, size, origin and every pin shape of build/handoff/beam_searcher.lef with
   doc/generated/lef_pins_1.1.txt, written from release 1.1's hand-off LEF (run signoff-1.1-clean, commit

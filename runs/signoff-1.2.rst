@@ -76,7 +76,9 @@ c3abd1a) the lane windows passed on this run's layout and extraction (setup marg
 4.228 / 4.261 fast; hold margins 0.465 / 0.372 slow, 0.570 / 0.537 fast), every one of the 20 chains of the
 final database flushed, the 55 spare flops included, and the faulty four-state copy failed as it must on
 the synthesized netlist. The integration tables stopped on the lane windows in the run and were made
-again from this run's layout with the fixed script.
+again from this run's layout with the fixed script. The hand-off views were built and read back
+(handoff-check 12 of 12, and 2 of 12 failing on the broken copies, as they must), and the LEF's 204 pins
+(265 shapes) equal release 1.1's (make lef-pins).
 
 four-state-final is open. In the one sample taken before the first clock edge (1.000 ns, every reset held
 since time zero), scan_out[11] reads unknown; every later sample of every output is known. Chain 11 ends on

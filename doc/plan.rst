@@ -414,7 +414,12 @@ registers behind a closed gate would keep their start values. The test enable is
 every gate open in shift. The lane capture flops at the pins stay ungated, since their insertion and
 D - L spread are budgeted, and the lane FIFO gates sit behind them. Before the tree is built, each gate is
 moved to the centre of its registers, and the tree builder gives each gated net its own subtree of leaf
-buffers, so no gate drives more than 8 registers directly.
+buffers, so no gate drives more than 8 registers directly. The tree builder's own balancing of 89 gates
+against the register tree cost 3.8 ns of insertion, so its delay buffers are removed after the tree, the
+five gates with more than 500 registers take their clock from the root buffer's net, and gates whose
+registers then arrive early are padded (flow/clock_gates_lift.tcl, gate_balance.tcl; run record
+clock-tree-1.2). The release run still missed the core insertion and skew budgets at the slow corner
+(run record signoff-1.2).
 
 The bench is locked at 1.1, so the 1.2 RTL is also compared with 1.1's register by register. make
 lockstep builds both designs into one simulation, drives them from the same bench, and compares every 1.1

@@ -186,14 +186,14 @@ module lane_receiver (
     end
   end
 
-  // Chip position, clocked on a slot start or a stream-0 word
+  // Chip position, clocked on a slot start, a stream-0 word or a word gap
   logic chip_clk;
 
   // Each gate also opens while its reset is held. A reset that is already low when simulation
   // starts has no edge, and the registers behind a closed gate would keep their start values.
   clock_gate u_chip_gate (
     .clk         (clk),
-    .enable      (lane_clear | (word_valid & word_start) | chip_start | ~rst_n),
+    .enable      (lane_clear | watchdog_expired | (word_valid & word_start) | chip_start | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (chip_clk)
   );
@@ -203,7 +203,9 @@ module lane_receiver (
       chip <= '0;
       in_window <= 1'b0;
       midamble_chip <= '0;
-    end else if (lane_clear) begin
+    end else if (lane_clear | watchdog_expired) begin
+      // A word gap restarts the count as a reset does, so that chips counted on both sides of a gap never
+      // add up across a slot_start that was not seen
       chip <= '0;
       in_window <= 1'b0;
       midamble_chip <= '0;

@@ -82,21 +82,42 @@ module slot_sequencer (
   logic       slot_take;
   logic       slot_drop;
 
+  // lane0_newer and lane1_newer mark the completion that arrived last, both for two in one cycle
+  logic       lane0_newer;
+  logic       lane1_newer;
+  logic       lane0_drop;
+  logic       lane1_drop;
+
   assign both_ready = lane0_ready & lane1_ready;
   assign same_slot  = lane0_slot == lane1_slot;
   assign slot_take  = both_ready & same_slot & (state == IDLE) & enable & ~clearing;
   assign slot_drop  = both_ready & ~same_slot;
 
+  // A mismatch drops the completion that stood and keeps the one that has just arrived. Two that arrived
+  // in the same cycle are both dropped.
+  assign lane0_drop = slot_drop & ~(lane0_newer & ~lane1_newer);
+  assign lane1_drop = slot_drop & ~(lane1_newer & ~lane0_newer);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane0_newer <= 1'b0;
+      lane1_newer <= 1'b0;
+    end else if (lane0_complete | lane1_complete) begin
+      lane0_newer <= lane0_complete;
+      lane1_newer <= lane1_complete;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane0_ready <= 1'b0;
       lane0_slot  <= 3'd0;
-    end else if (~enable | slot_take | slot_drop) begin
+    end else if (~enable | slot_take) begin
       lane0_ready <= 1'b0;
     end else if (lane0_complete) begin
       lane0_ready <= 1'b1;
       lane0_slot  <= lane0_complete_slot;
-    end else if (lane0_window_start) begin
+    end else if (lane0_drop | lane0_window_start) begin
       lane0_ready <= 1'b0;
     end
   end
@@ -105,12 +126,12 @@ module slot_sequencer (
     if (!rst_n) begin
       lane1_ready <= 1'b0;
       lane1_slot  <= 3'd0;
-    end else if (~enable | slot_take | slot_drop) begin
+    end else if (~enable | slot_take) begin
       lane1_ready <= 1'b0;
     end else if (lane1_complete) begin
       lane1_ready <= 1'b1;
       lane1_slot  <= lane1_complete_slot;
-    end else if (lane1_window_start) begin
+    end else if (lane1_drop | lane1_window_start) begin
       lane1_ready <= 1'b0;
     end
   end
@@ -373,8 +394,11 @@ module slot_sequencer (
 
   // Slot cycle count
   // Counting begins with the later lane's completion, which the receiver raises in the cycle after its
-  // last midamble write, so the register is loaded with 2 for the cycle that follows.
+  // last midamble write, so the count is 2 in the cycle that follows. A slot whose completions come while
+  // the one before still runs is counted from its own completion, and takes that count over when it starts.
   logic        later_completion;
+  logic [19:0] waiting_count;
+  logic        waiting_counting;
   logic [19:0] slot_count;
   logic        slot_counting;
 
@@ -383,12 +407,26 @@ module slot_sequencer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      waiting_count    <= 20'd0;
+      waiting_counting <= 1'b0;
+    end else if (later_completion) begin
+      waiting_count    <= 20'd2;
+      waiting_counting <= 1'b1;
+    end else if (slot_take | ~enable) begin
+      waiting_counting <= 1'b0;
+    end else if (waiting_counting) begin
+      waiting_count <= waiting_count + 20'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       slot_count    <= 20'd0;
       slot_counting <= 1'b0;
-    end else if (later_completion & ~busy) begin
-      slot_count    <= 20'd2;
+    end else if (slot_take) begin
+      slot_count    <= waiting_count + 20'd1;
       slot_counting <= 1'b1;
-    end else if (slot_drop | slot_end | (~busy & ~enable)) begin
+    end else if (slot_end | (~busy & ~enable)) begin
       slot_counting <= 1'b0;
     end else if (slot_counting) begin
       slot_count <= slot_count + 20'd1;

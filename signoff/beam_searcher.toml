@@ -62,8 +62,8 @@ reason = "Gray-coded FIFO pointers, one register bit into each synchronizer (thr
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control_port.request", "u_control_port.core_acknowledge"]
-reason = "control port handshake: the request level crosses into the core and the acknowledge level back, each through a two-stage synchronizer"
+from = ["u_control_port.request", "u_control_port.state[2]", "u_control_port.u_request_sync.stage[1]"]
+reason = "control port handshake: the request level crosses into the core, and the acknowledge level (the top bit of the core's handshake state) and the core's view of the request cross back, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -81,7 +81,7 @@ reason = "FIFO words, written a full synchronizer delay before the synchronized 
 scheme = "qualified"
 from = ["u_control_port.request_write", "u_control_port.request_address", "u_control_port.request_wdata"]
 to = ["u_control_port.access_write", "u_control_port.access_address", "u_control_port.access_wdata"]
-reason = "control access held stable from before the request level rises until the acknowledge returns; the core takes it on the synchronized request"
+reason = "control access loaded as the request level rises and held, whatever the control reset and the pins do, until the control side sees that the core's synchronized request has fallen; the core takes it only on that synchronized request, two core cycles or more after it was loaded"
 
 [[crossing]]
 scheme = "qualified"

@@ -7,9 +7,11 @@ LOCKSTEP_TIMEOUT := 1800
 LOCKSTEP_RUNS ?= $(BENCH_RUNS)
 
 # Release 1.1's RTL comes from the commit that moved the loss flag into rtl/ (985d393), or from a folder
-# that holds it
+# that holds it. The reference then takes the later function changes in 1.1's ungated form, so that only the
+# clock gates differ (word gap restart, completion pairing, slot cycle count, register port handshake).
 LOCKSTEP_REF_COMMIT ?= 985d393
 LOCKSTEP_REF_DIR ?=
+LOCKSTEP_REF_PATCH ?= tests/lockstep/reference_mends.patch
 LOCKSTEP_PREFIX := release11_
 
 LOCKSTEP_SOURCES = $(LOCKSTEP_RTL)/beam_searcher_pkg.sv \
@@ -32,6 +34,10 @@ lockstep-reference:
 	fi
 	@test -f $(LOCKSTEP_BUILD)/ref/rtl/beam_searcher.sv \
 	  || { echo "lockstep: FAIL, no release 1.1 RTL in $(LOCKSTEP_BUILD)/ref/rtl"; exit 1; }
+	@if [ -n "$(LOCKSTEP_REF_PATCH)" ]; then \
+	  patch -s -p1 -d $(LOCKSTEP_BUILD)/ref < $(LOCKSTEP_REF_PATCH) \
+	    || { echo "lockstep: FAIL, $(LOCKSTEP_REF_PATCH) does not apply to the reference"; exit 1; }; \
+	fi
 
 # The committed register list must equal what the generator gives for the reference
 	TMPDIR=/tmp python3 tests/lockstep/registers.py list $(LOCKSTEP_BUILD)/ref/rtl \

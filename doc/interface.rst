@@ -97,26 +97,43 @@ The words of one chip come in stream order 0 to 7, and the chips follow in time 
 stream 0 of the first chip of every uplink time slot. A slot has 864 chips.
 
 Only valid words count. The spacing of valid words may vary, but there are at least four lane cycles from
-one valid word to the next, and the receiver expects a word at least every 64 core cycles while a lane
-runs.
+one valid word to the next. The receiver counts core cycles without a valid word after the FIFO crossing,
+which delays each word by one or two core cycles more or less than the word before, and the lane becomes
+unaligned once 64 cycles have passed without one. Measured at the pins, a gap of up to 62 core cycles from
+one valid word to the next always keeps the lane aligned, and a gap of 67 core cycles or more always loses
+alignment. Between the two the crossing decides.
+
+A word sampled at the last lane clock edge before the lane clock stops is written into the FIFO only at the
+next lane clock edge. It therefore reaches the core after the clock has started again, by which time the
+word gap has made the lane unaligned, and a midamble whose last word it is does not complete.
+
+The two lanes need not start their slots together. Their skew comes off the cycle budget of a slot (see
+Processing), and with the bench workload's full load (16 users in both carriers, four passes, four
+correlator shifts, 73,859 slot cycles) the slot still ends in time for a skew of up to 52 chips between the
+two lanes' slot_starts. With a larger skew the slot's last reads meet the earlier lane's next midamble
+window, and the packets carry the overrun bit.
 
 Alignment
 ~~~~~~~~~
 
-Each lane receiver counts the chips since the last slot_start. A lane is unaligned after any reset
-that reaches it. It becomes aligned on a slot_start that comes more than 864 chips after the previous one
-(or, after a reset, after more than 864 chips without one), and that slot is uplink slot 0. While aligned:
+Each lane receiver counts the chips since the last slot_start. A reset that reaches the lane, and a word
+gap of 64 core cycles, make it unaligned and restart the count at 0. The lane becomes aligned on a
+slot_start that comes more than 864 chips after the previous one, or more than 864 chips after the count
+was restarted with no slot_start between, and that slot is uplink slot 0. After a word gap the lane thus
+waits for a subframe boundary, even where the gap hid only one slot_start, because chips counted before and
+after the gap are never added up. While aligned:
 
 =============================================== ==========================================================
 Event                                           Outcome
 =============================================== ==========================================================
-slot_start exactly 864 chips after the last one next uplink slot; if that number reaches the uplink slots
-                                                per subframe (CONFIG.ul_slots), the lane becomes unaligned
+slot_start exactly 864 chips after the last one next uplink slot; if that number reaches or exceeds the
+                                                uplink slots per subframe (CONFIG.ul_slots), the lane
+                                                becomes unaligned
 slot_start more than 864 chips after the last   uplink slot 0
 slot_start less than 864 chips after the last   the lane becomes unaligned
 slot_start on a stream other than 0             the lane becomes unaligned
 a word whose stream is not the expected one     the lane becomes unaligned
-no valid word for 64 core cycles                the lane becomes unaligned
+no valid word for 64 core cycles                the lane becomes unaligned and the chip count restarts
 a word lost to a full FIFO                      the lane becomes unaligned and STATUS.laneN_overflow is set
 =============================================== ==========================================================
 
@@ -136,7 +153,8 @@ unaligned during the window has not completed it.
 Result packets
 --------------
 
-One packet is sent for each carrier-slot that has been adapted. A packet is 193 words.
+One packet is sent for each carrier-slot that has been processed, including one with no active user,
+which is correlated and sends its packet like any other. A packet is 193 words.
 
 ========== ================================ =============================================================
 Word       Field                            Contents
@@ -198,7 +216,7 @@ Address   Name            Access Fields                                         
 0x02      CONFIG          RW     [2:0] ul_slots (1 to 6), [5:4] passes minus 1          0x0000_0033
 0x03      STEP            RW     [3:0] mu of pass 0, [7:4] pass 1, [11:8] pass 2,       0x0000_7654
                                  [15:12] pass 3
-0x04      AMPLITUDE       RW     [10:0] reference amplitude A                           0x0000_0040
+0x04      AMPLITUDE       RW     [10:0] reference amplitude A, unsigned (0 to 2047)     0x0000_0040
 0x05      PROFILE         RW     [3:0] leak, [12:8] power shift                         0x0000_0803
 0x08-0x0B CODE0-CODE3     RW     midamble code bits 32 i to 32 i + 31                   0
 0x10-0x12 USERMAP0-2      RW     [15:0] active users of slot 2 i, [31:16] of slot       0
@@ -222,7 +240,8 @@ Bit    Name              Meaning
 0      lane0_aligned     lane 0 is aligned (live)
 1      lane1_aligned     lane 1 is aligned (live)
 2      busy              the sequencer is running a slot (live)
-3      streaming         the streamer holds or sends a packet (live)
+3      streaming         the streamer holds a packet (live), from the cycle it is queued until its last
+                         word has been sent
 4      clearing          the clear command is running (live)
 8      lane0_overflow    lane 0 lost a word to a full FIFO
 9      lane1_overflow    lane 1 lost a word to a full FIFO
@@ -235,11 +254,14 @@ Bit    Name              Meaning
 16     clear_refused     a clear was written while it could not be accepted
 ====== ================= ======================================================================
 
-The three cycle counters are written when a carrier-slot or slot ends, and read 0 until then.
+The three cycle counters are written when a carrier-slot or slot ends, and read 0 until then. A skipped
+carrier-slot leaves CORR_CYCLES and CARRIER_CYCLES as they were, and a slot whose two carrier-slots are both
+skipped leaves SLOT_CYCLES as it was.
 CORR_CYCLES counts the cycles from the first correlator read of the sample memory to the last, inclusive.
 CARRIER_CYCLES counts the cycles from that first read to the last weight write-back of the carrier-slot,
 inclusive. SLOT_CYCLES counts the cycles from the one after the later lane's last midamble write to the
-last sample-memory read of the slot, inclusive.
+last sample-memory read of the slot, inclusive. A slot whose midambles complete while the slot before it
+still runs is counted from its own later midamble write, so its count includes the wait.
 
 Shadow registers and commit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -260,8 +282,10 @@ Clear
 A clear writes the initial weights (I = 256, Q = 0 for every antenna of every user, slot and carrier) and
 zero profiles into every address of the weight and profile memories in 256 core cycles. It is accepted only
 while CONTROL.enable is 0, the sequencer is idle and the streamer holds no packet. Otherwise the write of
-the clear bit sets STATUS.clear_refused and nothing else happens. While a clear runs, the sequencer does not
-start a slot.
+the clear bit sets STATUS.clear_refused and nothing else happens. A write that sets the clear bit is judged on
+CONTROL.enable as it stood before that write, so one write of enable and clear to a stopped sequencer is
+accepted, and slots start once the clear has run. A clear written while one runs is merged with it.
+While a clear runs, the sequencer does not start a slot.
 
 Register port handshake
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -278,6 +302,16 @@ The port uses a four-phase handshake on ctrl_clk:
 A transfer takes about 10 ctrl_clk cycles. A write takes effect in the core before ctrl_ack rises, and a
 read returns the register as it stood at one core cycle during the transfer.
 
+The block copies ctrl_write, ctrl_addr and ctrl_wdata in the ctrl_clk cycle in which it takes ctrl_req, and
+keeps the copy until the core can no longer make the access, whatever ctrl_rst_n and the pins do in the
+meantime. It takes a new request only once the core has seen the last one fall, which in the normal
+handshake has happened before ctrl_ack falls. An access that meets a control reset is therefore made whole,
+with the direction, address and data of its own transfer, or not at all.
+
+The core confirms an access one core cycle after it has taken the read data, on a registered copy of its
+own reset. An access that a core reset meets before it is confirmed is made again once the reset ends, so
+a read never returns data that the reset had begun to clear.
+
 Processing
 ----------
 
@@ -285,24 +319,41 @@ The code register gives the basic midamble bits b(n), n = 0 to 127, with b(n) in
 The complex chip is c(n) = m(n) j^(n mod 4), with m(n) = +1 for b(n) = 0 and -1 for b(n) = 1. User u
 (0 to 15) has the midamble shifted by 8 u chips, and its channel taps are shifts 8 u to 8 u + 7.
 
-A slot runs when CONTROL.enable is 1, no clear runs, and both lanes have completed the midamble of the same
-slot k. If they complete midambles of different slots, both completions are dropped and
-STATUS.slot_mismatch is set. Completions that arrive while the sequencer is disabled are dropped. Carrier
-0 then carrier 1 are processed, each as a carrier-slot (c, k):
+A lane's completion of a midamble stands until that lane starts writing its next midamble window. A newer
+completion of the same lane replaces it, and completions are not queued. A slot k runs when CONTROL.enable
+is 1, no clear runs, the sequencer is idle, and the completions that stand for both lanes are of slot k. A
+pair that comes together while the slot before is still running waits and runs as soon as the sequencer is
+idle, provided both completions still stand then.
+
+If the two completions that stand are of different slots, the earlier one is dropped, the newer one stands,
+and STATUS.slot_mismatch is set. Two of different slots that arrive in the same cycle are both dropped.
+For lanes less than a midamble window apart this is the same as dropping both, because a lane's next window
+withdraws its own completion before the other lane's next one arrives. For lanes further apart it lets the
+slots run again from the first slot that both lanes complete.
+
+Completions that arrive while the sequencer is disabled are dropped. Clearing CONTROL.enable also drops a
+completion that is waiting for the other lane, so a slot whose first completion came before enable was
+cleared and set again does not run.
+
+Carrier 0 then carrier 1 are processed, each as a carrier-slot (c, k):
 
 1. If the streamer still holds the packet of (c, k), the carrier-slot is skipped and
    STATUS.carrier_skipped is set. Otherwise the processing set is copied into the shadow registers if
    a commit is pending.
 2. Correlation with the profile update.
 3. LMS adaptation of every active user.
-4. The packet of (c, k) is queued. If one is already queued for carrier c, the new one is dropped and
-   STATUS.packet_dropped is set.
+4. The packet of (c, k) is queued. If the streamer already holds a packet of carrier c, the new one is
+   dropped and STATUS.packet_dropped is set.
+
+The streamer holds a packet from the cycle it is queued until its last word has been sent, and the skip
+and drop rules above and the clear rule count it as held for all of that time.
 
 Number formats
 ~~~~~~~~~~~~~~
 
-All values are two's complement. x >> s below is an arithmetic right shift (rounding towards minus
-infinity), and sat_n(v) clamps v to the range of an n-bit signed number.
+Samples, weights, correlations and errors are two's complement. The reference amplitude A and the tap
+powers P are unsigned. x >> s below is an arithmetic right shift (rounding towards minus infinity), and
+sat_n(v) clamps v to the range of an n-bit signed number.
 
 Correlation
 ~~~~~~~~~~~
@@ -365,7 +416,12 @@ profile unit and streamer on the profile   the profile unit first
 memory
 register write and a carrier-slot start    the write lands in the register at once. The shadow copy takes
 in the same cycle                          the whole set only if a commit was pending before that cycle
-control write and core reset               the transfer waits until the core reset ends, then completes
+control transfer and core reset            a transfer that the reset meets before the core has made or
+                                           confirmed its access waits until the reset ends, then completes.
+                                           A write that the core has confirmed when the reset begins is
+                                           cleared by the reset, and its acknowledge can still come during
+                                           or after the reset. Which of the two a transfer meets depends on
+                                           the reset's timing and is not specified
 clear and enable written in turn           the clear runs first. The sequencer starts after it
 two packets for the streamer               carrier 0's queued packet goes first, then carrier 1's; one
                                            packet is sent whole before the next begins
@@ -386,8 +442,9 @@ core_rst_n       Clears the sequencer, LMS engine, profile unit, streamer and re
                  after it ends.
 laneN_rst_n      Clears lane N's capture registers and both sides of its FIFO, and makes lane N    40 ns
                  unaligned. A midamble in progress is not completed. The rest keeps running.
-ctrl_rst_n       Clears the control port in both domains. A transfer in progress is abandoned     40 ns
-                 without an acknowledge. The registers keep their values.
+ctrl_rst_n       Clears the control port's handshake in both domains. A transfer in progress is   40 ns
+                 abandoned without an acknowledge, and its access is made whole or not at all.
+                 The registers keep their values.
 ================ ================================================================================ ==========
 
 The minimum lengths cover two cycles of each clock that must see the reset, plus the synchronizer. The

@@ -121,6 +121,12 @@ Both carriers at the limits                     72,096       76,192
 Budget                                          79,488       79,488
 =============================================== ============ ============
 
+The 736 chips run from the later lane's midamble to the earlier lane's next one, so a skew between the two
+lanes' slot starts comes off the budget. On the bench workload (16 users in both carriers, four passes,
+S = 4) a slot takes 73,859 cycles, which leaves 5,629 cycles, so the full load fits up to a skew of 52
+chips. Beyond that the last reads of a slot meet the earlier lane's next midamble window, and the packets
+carry the overrun bit.
+
 The bench prints ``FIGURE correlation_cycles``, ``FIGURE carrier_slot_cycles`` (correlation start to the
 last weight write-back, 16 users and four passes) and ``FIGURE slot_cycles`` (the cycle after the last
 midamble sample write to the last sample-buffer read of the slot). The block counts them itself in the
@@ -145,9 +151,20 @@ read is done whole or not at all. Each lane FIFO's write pointer crosses into th
 stages, one more than the lane reset's copy, so the core-side read pointer is cleared before the cleared
 write pointer is seen.
 
-Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one period of the receiving clock,
-with ``set_false_path -hold``. Control inputs and outputs are registered on ctrl_clk at the pins, because
-their 9 ns budget exceeds the core-period bound of the crossing.
+Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of the shorter of its launch and
+capture periods, with ``set_false_path -hold``. A Gray pointer bit bounded by the slower clock's period can
+take longer than the faster clock needs to launch the next code, and two successive codes can then reach
+the synchronizer out of order. Core to lane is therefore held to 7.2338 ns, not 8.138, and core to control
+to 7.2338 ns, not 20. The worst slack of each clock pair against its bound is in each release's run record.
+Control inputs and outputs are registered on ctrl_clk at the pins, because their 9 ns budget exceeds the
+core-period bound of the crossing.
+
+The control port offers the core an access in registers that have no reset. They load as a request starts,
+and a request starts only once the control side has seen, through a synchronizer of its own, that the
+core's copy of the last request has fallen. The core therefore never samples a register that the control
+reset clears. On the core side the handshake reads the core reset through a registered copy, takes the
+read data, and acknowledges only if that copy still shows the core running a cycle later. An access that
+meets a core reset is made again after it.
 
 In the ``shift`` mode ``scan_en`` and ``scan_mode`` are held at 1 and every clock runs at 40 ns. Setup
 uncertainty is 3% of the period in both modes, and hold uncertainty 50 ps.
@@ -444,11 +461,28 @@ leaf cluster, and the scan stitching puts each into the core chain of its neighb
 tied low. They are left free of dont_touch, because a dont_touch flop stops the tree builder. The 17 core
 chains then hold 497 flops each. doc/generated/spares.rst lists every group.
 
-Crossing bound
-~~~~~~~~~~~~~~
+Release 1.3: function mends
+---------------------------
 
-Each clock-domain crossing is bounded by the shorter of its launch and capture periods. A Gray pointer bit
-bounded by the slower clock's period can take longer than the faster clock needs to launch the next code,
-and two successive codes can then reach the synchronizer out of order. Core to lane is therefore held to
-7.2338 ns in place of 8.138, and core to control to 7.2338 ns in place of 20. The worst slack of each clock
-pair against its bound is in the release's run record.
+Release 1.3 is a new layout of 1.2's RTL with five rules of the interface mended, through a new run of the
+flow on the same outline, pins and macro places. Nothing else changed, and ID[7:0] stays 0x02.
+
+* Word gap (``lane_receiver``). The watchdog's expiry restarts the chip count as a reset does, so a gap
+  that hides a slot_start can never make a later slot_start look like a subframe boundary. The lane waits
+  for the next one it can place.
+* Completion pairing (``slot_sequencer``). A mismatch drops only the completion that stood and keeps the
+  one that has just arrived, so lanes more than a midamble window apart pair again at the first slot that
+  both complete.
+* Slot cycle count (``slot_sequencer``). A second counter runs from every later completion and hands its
+  count to the slot when the slot starts, so a slot that waited for the one before is counted from its own
+  completion.
+* Register port, control reset (``control_port``). The request's direction, address and data have no reset
+  and hold until the core can no longer take them (see Clocking).
+* Register port, core reset (``control_port``). The handshake sees the core reset only through a
+  registered copy, decides in its state register, whose top bit is the acknowledge, and confirms the read
+  data a cycle after taking it.
+
+The bench cases ``word_gap`` and ``lane_skew``, the slot cycle bench (tests/extra/slot_cycles.sv) and the
+register port's reset skew test (make control-skew) cover them, and each fails on 1.2's RTL. The case
+``lane_stop`` keeps its scenario, and its expected packets now follow the new alignment rule. make lockstep
+compares the RTL with 1.1's RTL carrying the same mends in its ungated form.

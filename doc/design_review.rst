@@ -43,8 +43,8 @@ flow runs by their record in runs/.
    * - R6
      - A lane that stops and restarts, or a persistent early slot start, completes a false midamble
      - high
-     - Word-gap watchdog; the sequencer starts only when both lanes completed the same slot
-     - bench ``lane_stop``, and ``errors`` (slot mismatch)
+     - Word-gap watchdog, whose expiry also restarts the chip count, so the lane waits for a subframe boundary; the sequencer starts only when both lanes completed the same slot
+     - bench ``lane_stop``, ``word_gap`` (a gap inside slot 0 that hides slot 1's slot_start, and an outage from the subframe gap that hides the next subframe's first one) and ``errors`` (slot mismatch)
    * - R7
      - Slot numbers are arbitrary after reset
      - high
@@ -53,8 +53,8 @@ flow runs by their record in runs/.
    * - R8
      - A core reset during a control read acknowledges with cleared or mixed data
      - medium
-     - The core side of the handshake is reset by the control reset's core copy only
-     - bench ``core_reset_ctrl``
+     - The core side of the handshake is reset by the control reset's core copy only. It sees the core reset through a registered copy, decides in its state register, whose top bit is the acknowledge, and acknowledges only if the copy still shows the core running a cycle after the read data was taken; otherwise the access is made again after the reset
+     - bench ``core_reset_ctrl``, and make control-skew: the port's netlist with each flop's reset and data pins delayed on their own, core resets swept over the edges around the access (every transfer completes once after the reset, and a read returns a value that the register held); release 1.2's port fails it with a hung handshake
    * - R9
      - Unstated scaling rounds the weights to zero or wraps the power
      - medium
@@ -94,8 +94,8 @@ as it stood and is fixed there.
    * - S1
      - A lane or control reset asserted asynchronously in the core collapses a register write or a FIFO read inside the setup window
      - high
-     - The core takes the lane and control resets through synchronizers and applies them synchronously; the FIFO write pointer has one more synchronizer stage than the reset copy
-     - bench ``reset_min`` and ``errors``; the sign-off crossing check of the final netlist's structure passes in run signoff-1.0
+     - The core takes the lane and control resets through synchronizers and applies them synchronously; the FIFO write pointer has one more synchronizer stage than the reset copy. The register port's direction, address and data have no reset and hold until the core can no longer take them, since a new request waits until the control side sees the core's copy of the last one fall
+     - bench ``reset_min`` and ``errors``; make control-skew: the port's netlist with each flop's reset and data pins delayed on their own, control resets swept over the edges around the access (every access is a whole transfer of the master or none); release 1.2's port fails it with a write of 0x36 to CONTROL. The sign-off crossing check of the final netlist's structure passes in run signoff-1.0
    * - S2
      - The arithmetic shift in the LMS update takes half an LSB too much per update, so the weights of a weak user drift into saturation
      - high
@@ -189,3 +189,44 @@ escape scan.
      - medium
      - Spare flops sit on the core clock and reset before the tree, are sinks of their nearest leaf cluster, and are stitched into the core chain of their neighbourhood with their data input tied. Spare gates keep tied inputs, open outputs and dont_touch
      - the scan flush through every chain of the final netlist, spares included; chain lengths of at most 500 in the floorplan check; the floorplan check's count of spare groups per tile, which fails on a placement without them (make spare-check-fails)
+
+Release 1.3
+-----------
+
+Five faults were found in release 1.2's RTL after its layout, and each is mended in the RTL of release
+1.3 (doc/plan.rst, Release 1.3). Each test named here fails on 1.2's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A word gap that hides a slot_start lets the chips counted before and after it add up, so a later slot_start realigns the lane and its slot runs as uplink slot 0 with slot 0's user map and weights
+     - high
+     - The word gap restarts the chip count as a reset does
+     - bench ``word_gap``, and ``lane_stop`` with its expected packets under the new rule
+   * - M2
+     - Lanes more than a midamble window apart: after one missed midamble every later pair is a mismatch, and no packet comes out again
+     - low
+     - A mismatch drops only the completion that stood
+     - bench ``lane_skew`` (lane 1 221 chips behind lane 0, one stream error in lane 0's slot 1 window, three subframes after it)
+   * - M3
+     - A control reset at the core edge that takes an access clears the request registers bit by bit, and the core can act on a write to another register
+     - high
+     - Request registers without reset, loaded only as a request starts while the core no longer sees the last one
+     - make control-skew (item S1)
+   * - M4
+     - A core reset at the core edge that ends an access can leave the handshake state and the acknowledge split, which hangs the port, or acknowledge a read of half-cleared data
+     - high
+     - The core reset is seen through a registered copy, the acknowledge is the state's top bit, and the read data is confirmed a cycle after it was taken
+     - make control-skew (item R8)
+   * - M5
+     - SLOT_CYCLES of a slot whose midambles completed while the slot before still ran holds the count of the slot before
+     - low
+     - A second counter runs from every later completion and is handed to the slot at its start
+     - slot cycle bench (tests/extra/slot_cycles.sv with the case ``slot_wait``), which measures each slot at the sample memories' pins and compares SLOT_CYCLES with it

@@ -287,6 +287,7 @@ class LaneReceiver:
         self.on_lost = on_lost
         self.reset()
         self.wrote = False
+        self.window_started = False
 
     def reset(self):
         self.aligned = False
@@ -306,14 +307,20 @@ class LaneReceiver:
 
     def watchdog(self, time):
         """Word-gap rule up to the given time."""
-        if self.aligned and self.last_word_time is not None and time - self.last_word_time > WORD_GAP_LIMIT:
-            self.lose(self.last_word_time + WORD_GAP_LIMIT)
+        if self.last_word_time is None or time - self.last_word_time <= WORD_GAP_LIMIT:
+            return
+        self.lose(self.last_word_time + WORD_GAP_LIMIT)
+
+        # The chip count restarts as after a reset, aligned or not. Chips counted across the gap would
+        # let a slot_start that the gap hid pass for a subframe boundary.
+        self.chip = -1
 
     def word(self, time, slot_start, stream, sample, ul_slots):
         """One valid word; returns the completed slot number or None."""
         self.watchdog(time)
         self.last_word_time = time
         self.wrote = False
+        self.window_started = False
 
         if self.aligned and (stream != self.expected_stream or (slot_start and stream != 0)):
             self.lose(time)
@@ -353,6 +360,7 @@ class LaneReceiver:
         antenna = 4 * self.lane + (stream & 3)
         self.sample_memory[carrier][antenna][n] = (signed(sample >> 8, 8), signed(sample, 8))
         self.wrote = True
+        self.window_started = n == 0 and stream == 0
         self.window_writes += 1
         if self.window_writes == 2 * 4 * MIDAMBLE_CHIPS:
             self.window_writes = 0
@@ -527,8 +535,16 @@ class Block:
         if self.lanes[lane].wrote and self.reading_since is not None:
             self.status.set("sample_overrun")
             raise ModelError("lane %d writes the sample memory at %.0f while slot processing reads it" % (lane, time))
+        if self.lanes[lane].window_started:
+            self.withdraw(time, lane)
         if completed is not None:
             self.completion(time, lane, completed)
+
+    def withdraw(self, time, lane):
+        """A lane's completion stands until that lane starts writing its next midamble window."""
+        if self.pending[lane] is not None:
+            self.log.append((time, "lane %d withdraws slot %d" % (lane, self.pending[lane])))
+        self.pending[lane] = None
 
     def completion(self, time, lane, slot):
         self.log.append((time, "lane %d completed slot %d" % (lane, slot)))
@@ -539,14 +555,18 @@ class Block:
         if self.busy:
             raise ModelError("midamble completed while the previous slot is still processed")
         self.pending[lane] = slot
-        if None in self.pending:
+        other = self.pending[1 - lane]
+        if other is None:
             return
-        first, second = self.pending
-        self.pending = [None, None]
-        if first != second:
+
+        # slot mismatch: the other lane's completion came first and is dropped, this one stands
+        if other != slot:
+            self.pending[1 - lane] = None
             self.status.set("slot_mismatch")
             self.lost.set_both(time)
+            self.log.append((time, "slot mismatch, lane %d drops slot %d" % (1 - lane, other)))
             return
+        self.pending = [None, None]
         self.busy = True
         self.reading_since = time
         self.schedule(time + self.timing.slot_start_delay, self.carrier_start, 0, slot)

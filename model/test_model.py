@@ -224,6 +224,121 @@ def test_lane_alignment():
     assert len(completions) == 1 and lane.aligned
 
 
+def play(lane, chips, marks, ul_slots, silent=(), step=13.5):
+    """A chip timeline; silent chips pass in time without a word. Returns the completions."""
+    completions = []
+    time = 0.0
+    for chip in range(chips):
+        for stream in range(8):
+            time += step
+            if chip in silent:
+                continue
+            done = lane.word(time, chip in marks and stream == 0, stream, stream, ul_slots)
+            if done is not None:
+                completions.append((chip, done))
+    return completions
+
+
+def subframe_marks(first, subframes, ul_slots=3, gap=24):
+    marks = []
+    for subframe in range(subframes):
+        start = first + subframe * (ul_slots * bm.CHIPS_PER_SLOT + gap)
+        marks += [start + slot * bm.CHIPS_PER_SLOT for slot in range(ul_slots)]
+    return marks
+
+
+def test_word_gap_alignment():
+    memory = [[[(0, 0)] * bm.MIDAMBLE_CHIPS for _ in range(bm.ANTENNAS)] for _ in range(2)]
+    lost = 1 << bm.STATUS_BITS["lane0_lost"]
+    marks = subframe_marks(900, 3)
+    window = bm.MIDAMBLE_FIRST_CHIP + bm.MIDAMBLE_CHIPS - 1
+
+    # gap from chip 600 of slot 0 to chip 111 of slot 1: slot 2 must not pass for slot 0
+    status = bm.Status()
+    lane = bm.LaneReceiver(0, memory, status)
+    gap = range(900 + 600, 900 + bm.CHIPS_PER_SLOT + 111)
+    completions = play(lane, marks[-1] + 600, set(marks), 3, set(gap))
+    assert completions == [(900 + window, 0)] + [(start + window, i % 3) for i, start in enumerate(marks[3:])], \
+        completions
+    assert status.sticky == lost
+
+    # outage from 4 chips after slot 2 to chip 296 of the next slot 0, which it hides
+    status = bm.Status()
+    lane = bm.LaneReceiver(0, memory, status)
+    outage = range(marks[2] + bm.CHIPS_PER_SLOT + 4, marks[3] + 296)
+    completions = play(lane, marks[-1] + 600, set(marks), 3, set(outage))
+    assert completions == [(start + window, slot) for slot, start in enumerate(marks[:3])] + \
+        [(marks[6] + window, 0), (marks[7] + window, 1), (marks[8] + window, 2)], completions
+    assert status.sticky == lost
+
+    # an unaligned lane restarts its count too: 500 chips, a gap, then 600 chips before a slot_start
+    status = bm.Status()
+    lane = bm.LaneReceiver(0, memory, status)
+    completions = play(lane, 1100 + 900 + 600, {1100, 2000}, 3, set(range(500, 510)))
+    assert completions == [(2000 + window, 0)], completions
+    assert status.sticky == 0
+
+    # gaps up to the watchdog limit leave the count alone
+    lane = bm.LaneReceiver(0, memory, bm.Status())
+    completions = play(lane, 900 + 600, {900}, 3, {400}, step=7.0)
+    assert completions == [(900 + window, 0)] and lane.aligned
+
+
+def test_window_start():
+    memory = [[[(0, 0)] * bm.MIDAMBLE_CHIPS for _ in range(bm.ANTENNAS)] for _ in range(2)]
+    lane = bm.LaneReceiver(1, memory, bm.Status())
+    starts = []
+    time = 0.0
+    for chip in range(900 + 500):
+        for stream in range(8):
+            time += 13.5
+            lane.word(time, chip == 900 and stream == 0, stream, 0, 3)
+            if lane.window_started:
+                starts.append((chip, stream))
+    assert starts == [(900 + bm.MIDAMBLE_FIRST_CHIP, 0)], starts
+
+
+# Slot pairing
+
+def test_slot_mismatch_keeps_newer():
+    block = enabled_block()
+    mismatch = 1 << bm.STATUS_BITS["slot_mismatch"]
+
+    # lane 1's slot 2 stood, lane 0's slot 0 arrives: slot 2 is dropped and slot 0 waits for lane 1
+    block.completion(1000.5, 1, 2)
+    block.completion(2000.5, 0, 0)
+    assert block.status.sticky & mismatch and block.pending == [0, None] and not block.busy
+    block.completion(3000.5, 1, 0)
+    assert block.busy and block.pending == [None, None]
+    drain(block)
+    assert [p[0] & 0xFFFF0000 for p in block.packets[-2:]] == [0xB5400000, 0xB5500000]
+
+    # either lane may be the newer one
+    block.status.clear(mismatch)
+    block.completion(90000.5, 0, 1)
+    block.completion(91000.5, 1, 3)
+    assert block.status.sticky & mismatch and block.pending == [None, 3]
+    block.completion(92000.5, 0, 3)
+    assert block.busy
+
+
+def test_completion_withdrawn():
+    block = enabled_block()
+    block.register_write(400.5, bm.CONFIG, 0x03)
+    block.completion(1000.5, 0, 1)
+
+    # lane 0 aligns and starts its next window, so its slot 1 no longer stands
+    time = 2000.0
+    for chip in range(900 + bm.MIDAMBLE_FIRST_CHIP + 1):
+        for stream in range(8):
+            time += 4.5
+            block.lane_word(time, 0, (chip == 900 and stream == 0, stream, 0))
+    assert block.pending == [None, None]
+    block.completion(time + 10, 1, 2)
+    assert not block.status.sticky & (1 << bm.STATUS_BITS["slot_mismatch"])
+    assert block.pending == [None, 2]
+
+
 # Packets
 
 def test_packet_format():
@@ -385,14 +500,28 @@ def test_loss_flag_cases():
     stall = gen.stall()
     assert gen.lost_bits(stall.block) == [1, 1, 1, 1, 0, 0, 0, 0, 1, 0, 1, 1, 1, 1, 1]
     lane_stop = gen.lane_stop()
-    assert gen.lost_bits(lane_stop.block) == [1] * 8
+    assert gen.lost_bits(lane_stop.block) == [1] * 6
     assert bare_block().read_value(0, bm.ID) == 0xBEA50002
 
 
+def status_reads(run):
+    return [event[4] for event in run.events if event[1] == 0x02 and event[2] == bm.STATUS]
+
+
+def test_gap_and_skew_cases():
+    """Status as the two cases read it: the lanes stay unaligned after a gap, and a mismatch recovers."""
+    word_gap = gen.word_gap()
+    assert status_reads(word_gap) == [0x0C00, 0, 0, 0x0003], status_reads(word_gap)
+    lane_skew = gen.lane_skew()
+    assert status_reads(lane_skew) == [0x0402, 0x1003, 0x0003], status_reads(lane_skew)
+
+
 TESTS = [test_rounding, test_code_chips, test_single_path_correlation, test_correlator_case_files,
-         test_profile_leak, test_lms_levels, test_drift, test_lane_alignment, test_packet_format,
+         test_profile_leak, test_lms_levels, test_drift, test_lane_alignment, test_word_gap_alignment,
+         test_window_start, test_slot_mismatch_keeps_newer, test_completion_withdrawn, test_packet_format,
          test_shadow_and_skip_in_block, test_loss_flag_enable, test_loss_flag_drop_and_skip,
-         test_loss_flag_both_carriers, test_loss_flag_queue_cycle, test_loss_flag_cases]
+         test_loss_flag_both_carriers, test_loss_flag_queue_cycle, test_loss_flag_cases,
+         test_gap_and_skew_cases]
 
 
 def main():

@@ -39,6 +39,13 @@ top = "beam_searcher_tb"
 files = ["tb/beam_searcher_tb.sv"]
 plusargs = ["+test=fifo_full_release"]
 
+# The word gap and lane skew cases of release 1.3: a gap that hides a slot_start, an outage from the
+# subframe gap, and lanes 221 chips apart after one missed midamble
+[[extra_bench]]
+top = "beam_searcher_tb"
+files = ["tb/beam_searcher_tb.sv"]
+plusargs = ["+test=word_gap", "+test=lane_skew"]
+
 # The same bench with the memory enable and reset value rules of tests/extra/design_rules.sv bound in.
 # The clear case is the shortest run that reads and writes all eight SRAMs, and the resets run has the
 # core resets that begin with a falling edge, which the reset value rule judges.

@@ -8,7 +8,7 @@ SIGNOFF_JOBS ?= 8
 .PHONY: test ci ci-function ci-layout model cases-check bench-cases signoff-ci early
 
 # Everything CI runs: the function checks and the layout checks side by side, each group in order
-CI_FUNCTION = model cases-check correlator-bench signoff-ci lockstep lockstep-fails control-skew control-skew-fails
+CI_FUNCTION = model cases-check correlator-bench signoff-ci lockstep lockstep-fails control-skew control-skew-fails slot-cycles
 CI_LAYOUT   = ci-flow early floorplan-check-fails spare-check-fails scan-flush scan-flush-fails four-state four-state-fails
 
 ci:
@@ -54,6 +54,7 @@ early:
 
 include tb/bench.mk
 include tests/extra/design_rules.mk
+include tests/extra/slot_cycles.mk
 include flow/flow.mk
 include tests/scan_flush/scan_flush.mk
 include tests/four_state/four_state.mk

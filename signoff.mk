@@ -15,7 +15,7 @@ FINAL_RESULTS  = $(ECO_RESULTS)
 FINAL_ODB      = $(FINAL_RESULTS)/6_final.odb
 
 OWN_CHECKS = clock-tables-final clock-tables-fails lane-windows lane-windows-fails utilization utilization-fails \
-  floorplan-check-fails spare-check-fails design-rules-fails four-state-final four-state-fails scan-flush-final scan-flush-fails
+  floorplan-check-fails spare-check-fails design-rules-fails slot-cycles-fails four-state-final four-state-fails scan-flush-final scan-flush-fails
 
 # The run named in the generated tables of the integration notes. INTEGRATION_RUN itself is set (empty) in
 # flow/lane_windows.mk, which is read first, so make signoff passes this name instead.

@@ -659,6 +659,84 @@ def stall():
     return run
 
 
+def slot_wait():
+    """Each slot's midambles complete while the slot before it runs, and it starts as soon as that one ends.
+
+    The lanes write the midamble of a waiting slot while the running one reads the sample memory, so the
+    packets depend on the cycles of the collisions, and the block model stops at the first completion
+    that meets a busy sequencer. We therefore hold result_tready low for the whole run, so that no packet
+    leaves, and place the events from the model's timing bounds instead of a model run. The SLOT_CYCLES
+    reads are masked out here and judged by the bench in tests/extra/slot_cycles.sv.
+    """
+    run = Run("slot_wait", 4, 111)
+    code = code_words(run.rng)
+    maps = [0xFFFF, 0xFFFF]
+    scene = Scene(run.rng, code, maps, "typical")
+    time = run.setup(code, maps, "typical", ul_slots=2, passes=4)
+    run.add(time, 0x05, 0, 0, 2)
+
+    # Slot 1 runs after slot 0 and then waits in the next subframe, while slot 0 there is cleared by the
+    # window of the slot 1 after it. The first slot's packets stay held, so neither slot 1 is skipped.
+    run.data(PREAMBLE_CHIPS)
+    first = run.slot(scene, 0)
+    second = run.slot(scene, 1, 1500)
+    cleared = run.slot(scene, 0)
+    last = run.slot(scene, 1)
+    run.data(3400)
+    run.build_lanes()
+
+    registers = dict(bm.REGISTER_RESET)
+    registers[bm.CONFIG] = 0x32
+    for i, word in enumerate(user_map_words(maps)):
+        registers[bm.USERMAP + i] = word
+    shadow = bm.ProcessingSet(registers)
+
+    def slot_cycles(slow):
+        timing = bm.Timing(slow)
+        return timing.slot_start_delay + 2 * timing.carrier_cycles(shadow, 0) + timing.carrier_gap
+
+    short, long = slot_cycles(False), slot_cycles(True)
+    cycles_per_slot = run.spacing * bm.CORE_CYCLES_PER_LANE_CYCLE
+    base = run.window_end(first)
+
+    def since_first(word_slot):
+        return (word_slot - base) * cycles_per_slot
+
+    def window_start(start):
+        return since_first(run.chip_slot[0][start + bm.MIDAMBLE_FIRST_CHIP])
+
+    assert since_first(run.window_end(second)) < short
+    assert window_start(cleared) > long
+    assert since_first(run.window_end(cleared)) < 2 * short
+    assert window_start(last) < 2 * short
+    assert since_first(run.window_end(last)) < 2 * short - 10000
+
+    def after(cycles):
+        return base + run.cycles_to_slots(cycles)
+
+    # SLOT_CYCLES of the first slot while the second runs, of the second while the last runs, then of the
+    # last once idle; enable is cleared while the last slot runs
+    run.read(after((long + 2 * short) // 2), bm.SLOT_CYCLES, 0)
+    run.read(after((2 * long + 3 * short) // 2), bm.SLOT_CYCLES, 0)
+    run.write(after((2 * long + 3 * short) // 2 + 2000), bm.CONTROL, 0x0)
+    time = run.read(after(3 * long + 2000), bm.SLOT_CYCLES, 0)
+    quiet = status_mask("busy", "streaming", "clearing", "slot_mismatch", "packet_dropped", "carrier_skipped")
+    run.control(time, 0x02, bm.STATUS, 1, status_mask("streaming", "packet_dropped"), quiet)
+
+    events = sorted(run.events, key=lambda e: e[0])
+    end = events[-1][0] + run.cycles_to_slots(END_MARGIN_CYCLES)
+    assert end + 64 <= len(run.lanes[0])
+    events.append([end, 0x06, 0, 0, 0])
+    run.events = events
+    run.lanes = [words[:end + 64] for words in run.lanes]
+
+    class Unsent:
+        packets = []
+
+    run.block = Unsent
+    return run
+
+
 def correlator_case():
     rng = random.Random(108)
     code = code_words(rng)
@@ -697,7 +775,7 @@ def correlator_case():
     print("correlator   128 shifts x 8 antennas, peak |h| %d" % max(max(abs(t[0]), abs(t[1])) for row in taps for t in row))
 
 
-RUNS = [workload, levels, clear, lane_stop, slot4_first, shadow, stall, word_gap, lane_skew]
+RUNS = [workload, levels, clear, lane_stop, slot4_first, shadow, stall, word_gap, lane_skew, slot_wait]
 
 
 def main():

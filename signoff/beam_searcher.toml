@@ -54,6 +54,13 @@ top = "beam_searcher_tb"
 files = ["tb/beam_searcher_tb.sv", "tests/extra/design_rules.sv"]
 plusargs = ["+test=clear", "+test=resets"]
 
+# The same bench with the SLOT_CYCLES rule of tests/extra/slot_cycles.sv bound in. In the slot_wait case
+# the midambles of each slot complete while the slot before it still runs.
+[[extra_bench]]
+top = "beam_searcher_tb"
+files = ["tb/beam_searcher_tb.sv", "tests/extra/slot_cycles.sv"]
+plusargs = ["+test=slot_wait"]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -109,7 +109,7 @@ core_rst_n   the core logic and registers, and both lanes with their FIFOs 58 ns
                                                                                    clocks
 lane0_rst_n  lane 0 capture and FIFO, and its midamble in progress         40 ns   lane0_clk, core_clk
 lane1_rst_n  lane 1 capture and FIFO, and its midamble in progress         40 ns   lane1_clk, core_clk
-ctrl_rst_n   the control port on both sides, not the registers             40 ns   ctrl_clk, core_clk
+ctrl_rst_n   the control port's handshake on both sides, not the registers 40 ns   ctrl_clk, core_clk
 ============ ============================================================= ======= =======================
 
 The core takes its copies of the lane and control resets through synchronizers on core_clk, so core_clk
@@ -224,6 +224,19 @@ still 0x02. What the chip sees change:
 * Spare cells, listed above, for later metal-only changes.
 * Crossing bound. Every clock-domain crossing is held to the shorter of its two periods, so core to lane
   and core to control paths are bounded by 7.2338 ns.
+
+Release 1.3 changes
+-------------------
+
+Release 1.3 is a new layout of the mended RTL, with the outline, pins, pin order and macro places of 1.0
+and the same ports, registers, packets and ID[7:0] (0x02). What the chip sees change:
+
+* Function. A lane that loses alignment to a word gap waits for the next subframe boundary, a slot
+  mismatch keeps the newer completion, SLOT_CYCLES counts a slot that waited from its own completion, and
+  the register port makes an access whole or not at all under a control reset and acknowledges no read
+  that a core reset has begun to clear (interface specification, sections Alignment, Processing,
+  Registers and Register port handshake). A control transfer takes two core cycles more than in 1.2.
+* Timing models. The views are written from the new layout.
 
 Sign-off status
 ---------------

@@ -97,11 +97,11 @@ The words of one chip come in stream order 0 to 7, and the chips follow in time 
 stream 0 of the first chip of every uplink time slot. A slot has 864 chips.
 
 Only valid words count. The spacing of valid words may vary, but there are at least four lane cycles from
-one valid word to the next. The receiver counts core cycles without a valid word after the FIFO crossing,
-which delays each word by one or two core cycles more or less than the word before, and the lane becomes
-unaligned once 64 cycles have passed without one. Measured at the pins, a gap of up to 62 core cycles from
-one valid word to the next always keeps the lane aligned, and a gap of 67 core cycles or more always loses
-alignment. Between the two the crossing decides.
+one valid word to the next. The receiver counts the core cycles without a valid word behind the FIFO
+crossing, and the lane becomes unaligned once 64 of them have passed in a row. The crossing's delay can
+differ by up to two core cycles from one word to the next, so measured at the pins, a gap of up to 62 core
+cycles from one valid word to the next always keeps the lane aligned, and a gap of 67 core cycles or more
+always loses alignment. Between the two the crossing decides.
 
 A word sampled at the last lane clock edge before the lane clock stops is written into the FIFO only at the
 next lane clock edge. It therefore reaches the core after the clock has started again, by which time the

@@ -76,8 +76,8 @@ reason = "Gray-coded FIFO pointers, one register bit into each synchronizer (thr
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control_port.request", "u_control_port.state[2]", "u_control_port.u_request_sync.stage[1]"]
-reason = "control port handshake: the request level crosses into the core, and the acknowledge level (the top bit of the core's handshake state) and the core's view of the request cross back, each through a two-stage synchronizer"
+from = ["u_control_port.request", "u_control_port.core_acknowledge", "u_control_port.u_request_sync.q"]
+reason = "control port handshake: the request level crosses into the core, and the acknowledge level (core_acknowledge, the top bit of the handshake state) and the core's synchronized request cross back, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"

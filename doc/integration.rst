@@ -236,18 +236,20 @@ and the same ports, registers, packets and ID[7:0] (0x02). What the chip sees ch
   the register port makes an access whole or not at all under a control reset and acknowledges no read
   that a core reset has begun to clear (interface specification, sections Alignment, Processing,
   Registers and Register port handshake). A control transfer takes two core cycles more than in 1.2.
-* Timing models. The views are written from the new layout.
+* Timing models. New views must be written from the new layout with ``make handoff``. The release run
+  did not reach that step (see Sign-off status), so release 1.2's views do not stand for 1.3.
 
 Sign-off status
 ---------------
 
-The views come from release 1.2, commit 62bc737 (run signoff-1.2, ``make signoff`` from a clean checkout
-in one piece). That run is not signed off: two SRAM pins are over their slew and capacitance limits at
-the slow corner, and the core clock's insertion is 2.849 ns and its skew 0.662 ns at the slow corner,
-against the plan's 2.7 and 0.6 ns (1.287 and 0.332 ns fast). Setup and hold are met at every corner in
-both modes. The result stream and control port budgets count from the mean arrival of the core and control
-clocks at their registers, so the chip times those ports with this insertion. Release 1.1's views (commit
-c6d6a07, run signoff-1.1-clean) and 1.0's (commit 4f5c576, run signoff-1.0) stay with those releases.
+The layout of release 1.3 comes from commit 8b46785 (run signoff-1.3, ``make signoff`` from a clean
+checkout; see its run record for the two stops of its sign-off command on configuration faults). Every sign-off check of the run that finished passed, but its DRC with the kit's extra rules did not finish before the run was stopped, so release 1.3 is not signed off.
+Setup and hold are met at every corner in both modes, and the core clock's insertion is 2.558 ns and its
+skew 0.548 ns at the slow corner (1.144 and 0.269 ns fast), within the plan's 2.7 and 0.6 ns. The result
+stream and control port budgets count from the mean arrival of the core and control clocks at their
+registers, so the chip times those ports with this insertion. No hand-off views were written for release 1.3, and its LEF pins were not compared with 1.1's; the steps of ``make signoff`` that make them had not run when the run was stopped. The outline, pins and macro places are 1.0's, from the same floorplan scripts. Release 1.2's views (commit 62bc737,
+run signoff-1.2), 1.1's (commit c6d6a07, run signoff-1.1-clean) and 1.0's (commit 4f5c576, run
+signoff-1.0) stay with those releases.
 
 What the block's sign-off leaves to the chip:
 

@@ -30,6 +30,8 @@ streamer-placement       4f5c576  ECO (5)       +0.131       0.0           +0.03
 eco1                     d865adf  ECO (6)       +0.181       0.0           +0.050     not run   0 (router)   1.258 (routed, 58.2%)
 signoff-1.1              d865adf  sign-off (7)  +0.181       0.0           +0.050     not run   0            1.258 (routed, 58.2%)
 signoff-1.1-clean        c6d6a07  sign-off (8)  +0.181       0.0           +0.050     not run   0            1.258 (routed, 58.2%)
+signoff-1.2              62bc737  sign-off (9)  +0.108       0.0           +0.048     0         0            1.189 (routed)
+signoff-1.3              8b46785  sign-off (10) +0.053       0.0           +0.008     0         unfinished            see record
 ======================== ======== ============= ============ ============= ========== ========= ============ ===========================
 
 (1) With the parasitics that sign-off extracted from the routed layout, read by the ECO stage before it
@@ -53,6 +55,11 @@ clone of 5c611cf; SIGNOFF PASS, not a release run in one piece (see the record).
 signoff-1.0's hashes and gave the ECO's layout of run signoff-1.1 again, and signoff run --release at
 c6d6a07 on its layout. Both ended SIGNOFF PASS. The ECO's databases are incremental, so no global route
 overflow is reported.
+(9) Release 1.2: make signoff from a clean checkout of 62bc737 in one piece; SIGNOFF FAIL on two SRAM pins'
+slew and capacitance (see the record).
+(10) Release 1.3: make signoff from a clean checkout of 8b46785 through the flow and its ECO round, then
+make -o eco signoff at faffb3f on the same layout after two stops of the sign-off command on configuration
+faults (see the record).
 
 Records:
 
@@ -96,3 +103,5 @@ Records:
 - streamer-placement.rst: three attempts to place the streamer or its output stage by the result pins, two
   of them judged at global route and one routed, with the placement picture (placement-result-flops.png) and the patches
   (streamer-placement/).
+- signoff-1.3.rst: the release run of 1.3 (the RTL mends laid out again), the two stops of its sign-off
+  command, its sign-off and the own checks on its layout, with the layout picture (layout-1.3.png).

@@ -7,78 +7,96 @@ eight antenna weights of each of 16 users by LMS, keeps a leaky power profile of
 and sends weights and profiles on a 32-bit AXI4-Stream. It is hardened flat in IHP SG13G2 with eight SRAMs,
 a 138.24 MHz core, two asynchronous 122.88 MHz lanes, a 50 MHz control port and a 25 MHz scan shift mode.
 
-<img src="runs/layout-1.2.png" alt="Final layout of release 1.2, cells coloured by unit" width="480">
+<img src="runs/layout-1.3.png" alt="Final layout of release 1.3, cells coloured by unit" width="480">
 
-Release 1.2's layout (run signoff-1.2; cells drawn by flow/save_image.py from the final DEF, wires left out): the
+Release 1.3's layout (run signoff-1.3; cells drawn by flow/save_image.py from the final DEF, wires left out): the
 correlator in blue, the profile unit in green, the LMS engine in red, the lanes in purple, the streamer in
 orange, the control logic in dark grey, the spare cells in black and the eight SRAMs in yellow.
 
-| Target | Limit | Measured (run signoff-1.2 unless named) |
+| Target | Limit | Measured (run signoff-1.3 unless named) |
 | --- | --- | --- |
-| Power on the bench workload, typical corner, func | at most 63.0 mW (release 1.2's goal) | 44.7 mW (1.1: 78.9 mW); clock tree 18.3, register clock pins 11.9 |
+| Power on the bench workload, typical corner, func | at most 63.0 mW (release 1.2's goal) | 42.9 mW (1.2: 44.7, 1.1: 78.9) |
 | Adaptation cycles (carrier-slot less correlation) | at most 34,000 | 32,841 (bench workload) |
 | Slot cycles (both carriers between midambles) | at most 79,488 | 73,859 (bench workload) |
-| Setup, extracted, func / shift | no negative slack | func slow +0.108 ns, typical +1.653, fast +1.991; shift +25.089 |
-| Hold, extracted, every corner, both modes | no negative slack | slow +0.184, typical +0.108, fast +0.048 ns |
-| Slew, capacitance, fanout | Liberty and SDC limits | **two SRAM pins over at the slow corner** (A_BM[31] slew 0.602 ns against 0.595, A_DOUT[55] 64.35 fF against 64), pending |
-| Clock-pin slew, port-register skew | 150 ps at typical; 0.5 / 0.6 ns | 125.0 ps; 0.416 ns (core, slow) |
-| Core clock insertion and skew, slow / fast | 2.7, 0.6 ns | **insertion 2.849** / 1.287, **skew 0.662** / 0.332, pending (own clock tables) |
-| Lane capture skew, insertion, D - L spread, slow / fast | 0.5, 2.7, 0.6 ns | lane 0: 0.026 / 0.014, 1.000 / 0.425, 0.114 / 0.032; lane 1: 0.031 / 0.021, 1.087 / 0.454, 0.087 / 0.029 |
-| Crossings, worst register-to-register slack against the 7.2338 ns bound (slow; own OpenSTA session on the run's database and extraction) | not negative | lane 0 / lane 1 to core +4.890 / +5.127, core to lane 0 / lane 1 +6.065 / +6.289, control to core +6.208, core to control +6.236 ns |
-| Lane windows at the pins, worst margin against the hub's 0.7 to 3.6 ns launch, slow / fast | not negative | setup 4.078 / 4.228 ns, hold 0.372 / 0.537 ns (own check with the script of c88d615, on the run's layout) |
-| Scan chains | at most 500 flops, one clock each | 20 chains: 17 core of 497 (55 spare flops among them), 207, 207, 79; all 20 flush on the final database (own check, c3abd1a) |
+| Setup, extracted, func / shift | no negative slack | func slow +0.053 ns, typical +1.640, fast +1.988; shift +25.796 |
+| Hold, extracted, every corner, both modes | no negative slack | slow +0.192, typical +0.074, fast +0.008 ns |
+| Slew, capacitance, fanout | Liberty and SDC limits | met at every corner in both modes (electrical 19 of 19) |
+| Clock-pin slew, port-register skew | 150 ps at typical; 0.5 / 0.6 ns | 123.4 ps; 0.323 ns (core, slow) |
+| Core clock insertion and skew, slow / fast | 2.7, 0.6 ns | insertion 2.558 / 1.144, skew 0.548 / 0.269 (own clock tables) |
+| Lane capture skew, insertion, D - L spread, slow / fast | 0.5, 2.7, 0.6 ns | lane 0: 0.027 / 0.024, 0.872 / 0.380, 0.098 / 0.029; lane 1: 0.034 / 0.024, 1.077 / 0.449, 0.078 / 0.028 |
+| Lane windows at the pins, worst margin against the hub's 0.7 to 3.6 ns launch, slow / fast | not negative | setup 3.986 / 4.185 ns, hold 0.391 / 0.544 ns (own check on the run's layout and extraction) |
+| Clock-domain crossings | every one listed and of its scheme; each bounded by the shorter period | crossings 12 of 12; the bounds are met in sign-off's slack check at every corner |
+| Scan chains | at most 500 flops, one clock each | 20 chains: 17 core of 498 or 499 (55 spare flops among them), 207, 207, 81; all 20 flush on the final database (own check) |
 | Spare cells | about 60 groups, one per 200 x 200 um of rows | 55 groups of 11 cells (doc/generated/spares.rst) |
-| Die area | 3,372,000 to 3,380,000 um2 | 3,376,190 um2 (outline, pins and macros of 1.0; LEF pins equal 1.1's) |
-| IR drop, antennas, DRC, LVS | 3% per rail, clean | IR drop 0.066% per rail; 0 antenna faults; DRC clean with the kit's extra rules (density rules not run, no fill); LVS clean |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.0% / 97.9%; 27 of 30 by the top bench alone, 29 of 30 with the extra bench, 20 of 20 in control logic |
+| Die area | 3,372,000 to 3,380,000 um2 | 3,376,190 um2 (outline, pins and macros of 1.0; LEF pins not compared in this run, see Status) |
+| IR drop, antennas, DRC, LVS | 3% per rail, clean | IR drop 0.10% per rail; 0 antenna faults; **DRC not finished in the run** (see Status); LVS clean |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.0% / 97.9%; 26 of 30 by the top bench alone, 29 of 30 with the extra benches, 19 of 20 in control logic |
 
-The specification is in doc/: the plan (architecture, floorplan, clocking, the RTL freeze and the three
+The specification is in doc/: the plan (architecture, floorplan, clocking, the RTL freeze and the
 releases), the interface (ports, registers, packets and number formats), the integration notes for the
 chip team and the design review table. runs/ holds the run table (runs/signoff.csv) and a record of each
 run that decided something, with its history.
 
 ## Status
 
-Release 1.2 is not signed off. `make signoff FLOW_CORES=12 SIGNOFF_JOBS=12` ran in one piece on a clean
-checkout of commit 62bc737 (run signoff-1.2, run record signoff-1.2). Sign-off ended SIGNOFF FAIL with 27
-checks passed and electrical failed on two SRAM pins, and the own clock tables failed on the core clock's
-insertion and skew at the slow corner. Those items stand in signoff/pending with their figures and
-causes, as does the own four-state check of the final netlist, in which scan_out[11] is unknown in the one
-sample taken before the first clock edge. Everything else of release 1.2 is met: the function is 1.1's (the locked bench and its cases pass
-on RTL and netlists, and make lockstep finds every 1.1 register equal in every cycle), the power is
-44.7 mW against the goal of 63.0, and timing, IR drop, antennas, DRC and LVS pass. Three own checks stopped
-on the new netlist in that run for reasons of their own (the four-state check's faulty copy matched no
-flop, the lane windows expected one lane clock root, and the final scan flush looked for its chain list in
-the wrong folder). They were fixed at c88d615 and c3abd1a, and the lane windows and the flush of all 20
-chains pass on the run's layout. The figures in this README come from run signoff-1.2 unless a row says
-otherwise, and the commits after 62bc737 change documents, records, the picture's colours, a view comparison target
-and those three checks, none of which the layout depends on.
+Release 1.3 is 1.2's design with five function rules mended (doc/plan.rst, Release 1.3): a word gap
+restarts a lane's chip count, a slot mismatch keeps the newer completion, SLOT_CYCLES counts a slot that
+waited from its own completion, and the register port makes an access whole or not at all under a control
+reset and acknowledges no read that a core reset has begun to clear. Each mend has a test that fails on
+1.2's RTL: the bench cases `word_gap` and `lane_skew` (and `lane_stop` under the new rule), the slot cycle
+bench, and the register port's reset skew test. ID[7:0] stays 0x02.
+
+`make signoff FLOW_CORES=10 SIGNOFF_JOBS=10` ran on a clean clone of commit 8b46785 through the flow and
+its ECO round. Its sign-off command was stopped twice on faults of the configuration, each fixed by a
+commit that the flow does not read (1.2's electrical rows in signoff/pending, which this layout no longer
+fails, and the names of two crossing sources), and `make -o eco signoff` then ran at faffb3f on the same
+layout (run record signoff-1.3). Every check of its sign-off that finished passed, 26 in all, but the DRC with the kit's extra rules had not finished when the run was stopped, so the run has no verdict and release 1.3 is not signed off. Nothing is known to fail, and signoff/pending holds no sign-off row.
+
+The figures in this README come from run signoff-1.3 unless a row says otherwise. The own clock tables,
+lane windows, four-state simulation and scan flush in the table were run on the run's final database and
+extraction from this checkout, beside the run, and passed; the generated tables of the integration notes
+were written from them. The steps of `make signoff` after the sign-off command (its own checks, the power breakdown, the integration tables, the hand-off views and the LEF pin comparison) had not run when the run was stopped.
 
 | Release | Commit | What it is | Sign-off |
 | --- | --- | --- | --- |
 | 1.0 | 4f5c576 | the block | signed off (run record signoff-1.0); rebuilds with `make signoff` from that commit |
 | 1.1 | c6d6a07 | the loss flag in the packet header, as an ECO on 1.0's layout | signed off (run record signoff-1.1); rebuilds with `make signoff` from that commit |
 | 1.2 | 62bc737 | the same function on a new base layer: register clock gates, a resized clock tree, spare cells, the crossing bound | not signed off: four items open (run record signoff-1.2) |
+| 1.3 | 8b46785 | five function mends of 1.2's RTL (word gap, completion pairing, slot cycle count, the register port under each reset), laid out again | not signed off: the run's DRC did not finish (run record signoff-1.3); every other check passed |
 
-Open items:
+Open items and weaknesses:
 
-- Electrical: u_sample_buffer/u_sample1/u_macro/A_BM[31] slew 0.6017 ns against 0.5952, and A_DOUT[55]
-  64.35 fF against 64, at the slow corner in both modes. The ECO rounds stop once no slack misses.
-- Core clock at the slow corner: insertion 2.849 ns against 2.7, skew 0.662 ns against 0.6. The gate
-  padding of the tree stage came out long once extracted, and the register tree that the gates left
-  spans about 0.6 ns by itself. A third ECO round that took padding away was tried and not kept (run
-  record signoff-1.2).
-- Four-state simulation of the final netlist: scan_out[11] unknown at 1.000 ns, before the first clock
-  edge (chain 11 ends on a gated LMS slice register with a reset); every later sample known. Cause not
-  found.
-- Mutant 24 (u_correlator.close_stage without reset) survives: the flattened copy that the mutants run
-  keeps no unit names for the extra bench's bound checks.
+- `signoff run --release` was not run on release 1.3.
+- No hand-off views were written for release 1.3, and its LEF pins were not compared with 1.1's; the steps of `make signoff` that make them had not run when the run was stopped. The outline, pins and macro places are 1.0's, from the same floorplan scripts.
+- The per-pair crossing slack table of release 1.2 was not made again. The crossings' bounds are timed by
+  sign-off's slack check, which passes at every corner.
+- Mutants 25 (u_correlator.close_stage without reset) and 90 (u_sequencer.shadow_load without reset)
+  survive. The design rules bench catches both on the RTL (make design-rules-fails), but the flattened
+  copy that the mutants run keeps no unit names for its bound checks. shadow_load is a pulse that clears
+  itself in the first cycle after reset, and its only reader also needs commit_pending, which the reset
+  clears, so no test at the ports can see it.
+- The reset skew test models pin arrival times of flops only: logic has no delay, no flop goes metastable,
+  the register file stand-in sees its reset without skew, and resets are swept around core edges only,
+  not around the control clock edges of the acknowledge's crossing.
+- The model and the RTL differ by one chip on when a lane aligns after a reset or a word gap: the RTL
+  aligns on a slot_start that follows exactly 864 counted chips, the model needs one more. No case sits on
+  that boundary.
+- A completion stands while its lane is unaligned, so after a lane stops its last completion can pair
+  with the other lane's completion of the same slot number a subframe later, as the rules allow (bench
+  `lane_stop`); that packet mixes the antennas of two subframes.
+- Packets after a word gap in a lane that is already unaligned keep lost = 0, since such a gap is no loss
+  event under the loss flag rules (bench `word_gap`).
+- `lane_skew` runs for about 15 s, longer than the other cases.
+- The slot cycle bench tells slots apart by the carrier order of the sample reads, so it is meant only for
+  runs without skipped carrier-slots or core resets.
 - Density rules not run; the block carries no fill.
 - Weaknesses kept from 1.1: a skip of carrier 0 that set carrier 1's flag is not visible at the ports,
   the clear term can't be told from the enable term, carrier 0's queue cycle is not swept, and the bench
   reference counts a lane reset as a loss.
-- The lockstep check covers the states of the 13 bench runs, not every input sequence, and neither scan
+- The lockstep check covers the states of the 16 bench runs, not every input sequence, and neither scan
   nor shift mode.
+- In doc/plan.rst the Units table has a unit name wider than its column, which docutils reports as a
+  malformed table.
 
 ## Tools
 
@@ -92,17 +110,20 @@ Verilator, Icarus Verilog 13, KLayout, Python 3.11 and GNU make, with the IHP SG
 
 runs what CI runs (.ci/run calls it). Two groups run side by side. The function group runs the reference
 model's self-tests, a check that the committed cases equal the generator's output, the correlator unit
-bench, `signoff run` of the lock, design, bench, coverage and mutation checks, and the lockstep comparison
-of the RTL with release 1.1's (make lockstep, and make lockstep-fails on a gate with a wrong enable). The
-layout group runs the flow through detailed placement with the design and floorplan checks, `signoff run
---early` on the placed database, the floorplan check on a placement with one SRAM turned and on one
-without the spare cells (both must fail), the scan shift flush of every chain of the placed netlist and of
-a copy with a broken chain (which must fail), and the four-state simulation of the synthesized netlist and
-of a copy with one reset cut (which must fail).
+bench, `signoff run` of the lock, design, bench, coverage and mutation checks (the extra benches of the
+configuration included), the lockstep comparison of the RTL with release 1.1's RTL carrying the same
+function mends (make lockstep, and make lockstep-fails on a gate with a wrong enable), the register port's
+reset skew test on a generic-cell netlist with each flop's reset and data pins delayed on their own (make
+control-skew, and make control-skew-fails on release 1.2's port), and the slot cycle bench at 4 and 12
+correlator shifts (make slot-cycles). The layout group runs the flow through detailed placement with the
+design and floorplan checks, `signoff run --early` on the placed database, the floorplan check on a
+placement with one SRAM turned and on one without the spare cells (both must fail), the scan shift flush of
+every chain of the placed netlist and of a copy with a broken chain (which must fail), and the four-state
+simulation of the synthesized netlist and of a copy with one reset cut (which must fail).
 
 `make signoff` builds the block from RTL to GDS, runs the ECO rounds (`make eco`), `signoff run --record`
 on the result, the own checks beside it (clock tables and lane windows from sign-off's parasitics,
-utilization, the floorplan and spare checks, the design rules of the extra bench on faulty copies, the
+utilization, the floorplan and spare checks, the design rules and slot cycle benches on faulty copies, the
 four-state simulation and the scan flush of the final netlist, each also seen to fail once), the power
 breakdown of sign-off's power table, the generated tables of the integration notes, the hand-off views and
 the comparison of their LEF pins with release 1.1's. The command measures the TopMetal2 spacing rule and
@@ -111,4 +132,5 @@ clock-pin slew itself, so no own check stands in for those.
 Other targets: `make bench`, `make place`, `make cts`, `make route`, `make gds`, `make eco`, `make handoff`,
 `make power-estimate` (power at the tree stage), `make power-breakdown`, `make compare-views VIEWS_OLD=...`,
 `make clock-tables CLOCK_DB=...`, `make lane-windows`, `make scan-flush SCAN_DB=...`, `make four-state`,
-and `signoff run signoff/beam_searcher.toml --release` (the release bars).
+`make control-skew`, `make slot-cycles`, and `signoff run signoff/beam_searcher.toml --release` (the
+release bars).

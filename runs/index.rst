@@ -31,7 +31,7 @@ eco1                     d865adf  ECO (6)       +0.181       0.0           +0.05
 signoff-1.1              d865adf  sign-off (7)  +0.181       0.0           +0.050     not run   0            1.258 (routed, 58.2%)
 signoff-1.1-clean        c6d6a07  sign-off (8)  +0.181       0.0           +0.050     not run   0            1.258 (routed, 58.2%)
 signoff-1.2              62bc737  sign-off (9)  +0.108       0.0           +0.048     0         0            1.189 (routed)
-signoff-1.3              8b46785  sign-off (10) +0.053       0.0           +0.008     0         unfinished            see record
+signoff-1.3              8b46785  sign-off (10) +0.053       0.0           +0.008     0         0            1.186 (routed)
 ======================== ======== ============= ============ ============= ========== ========= ============ ===========================
 
 (1) With the parasitics that sign-off extracted from the routed layout, read by the ECO stage before it

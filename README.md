@@ -29,7 +29,7 @@ orange, the control logic in dark grey, the spare cells in black and the eight S
 | Scan chains | at most 500 flops, one clock each | 20 chains: 17 core of 498 or 499 (55 spare flops among them), 207, 207, 81; all 20 flush on the final database (own check) |
 | Spare cells | about 60 groups, one per 200 x 200 um of rows | 55 groups of 11 cells (doc/generated/spares.rst) |
 | Die area | 3,372,000 to 3,380,000 um2 | 3,376,190 um2 (outline, pins and macros of 1.0; LEF pins not compared in this run, see Status) |
-| IR drop, antennas, DRC, LVS | 3% per rail, clean | IR drop 0.10% per rail; 0 antenna faults; **DRC not finished in the run** (see Status); LVS clean |
+| IR drop, antennas, DRC, LVS | 3% per rail, clean | IR drop 0.10% per rail; 0 antenna faults; DRC clean with the kit's extra rules (density rules not run, no fill); LVS clean |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.0% / 97.9%; 26 of 30 by the top bench alone, 29 of 30 with the extra benches, 19 of 20 in control logic |
 
 The specification is in doc/: the plan (architecture, floorplan, clocking, the RTL freeze and the
@@ -50,24 +50,24 @@ bench, and the register port's reset skew test. ID[7:0] stays 0x02.
 its ECO round. Its sign-off command was stopped twice on faults of the configuration, each fixed by a
 commit that the flow does not read (1.2's electrical rows in signoff/pending, which this layout no longer
 fails, and the names of two crossing sources), and `make -o eco signoff` then ran at faffb3f on the same
-layout (run record signoff-1.3). Every check of its sign-off that finished passed, 26 in all, but the DRC with the kit's extra rules had not finished when the run was stopped, so the run has no verdict and release 1.3 is not signed off. Nothing is known to fail, and signoff/pending holds no sign-off row.
+layout (run record signoff-1.3). Its sign-off ended SIGNOFF PASS: every check passed, DRC with the kit's extra rules included, so release 1.3 is signed off by the project's sign-off. `signoff run --release` was not run.
 
 The figures in this README come from run signoff-1.3 unless a row says otherwise. The own clock tables,
 lane windows, four-state simulation and scan flush in the table were run on the run's final database and
 extraction from this checkout, beside the run, and passed; the generated tables of the integration notes
-were written from them. The steps of `make signoff` after the sign-off command (its own checks, the power breakdown, the integration tables, the hand-off views and the LEF pin comparison) had not run when the run was stopped.
+were written from them. The steps of `make signoff` after the sign-off command (its own checks, the power breakdown, the integration tables, the hand-off views and the LEF pin comparison) were still running when the run was stopped, so they are not part of it.
 
 | Release | Commit | What it is | Sign-off |
 | --- | --- | --- | --- |
 | 1.0 | 4f5c576 | the block | signed off (run record signoff-1.0); rebuilds with `make signoff` from that commit |
 | 1.1 | c6d6a07 | the loss flag in the packet header, as an ECO on 1.0's layout | signed off (run record signoff-1.1); rebuilds with `make signoff` from that commit |
 | 1.2 | 62bc737 | the same function on a new base layer: register clock gates, a resized clock tree, spare cells, the crossing bound | not signed off: four items open (run record signoff-1.2) |
-| 1.3 | 8b46785 | five function mends of 1.2's RTL (word gap, completion pairing, slot cycle count, the register port under each reset), laid out again | not signed off: the run's DRC did not finish (run record signoff-1.3); every other check passed |
+| 1.3 | 8b46785 | five function mends of 1.2's RTL (word gap, completion pairing, slot cycle count, the register port under each reset), laid out again | signed off, SIGNOFF PASS (run record signoff-1.3); `--release` not run |
 
 Open items and weaknesses:
 
 - `signoff run --release` was not run on release 1.3.
-- No hand-off views were written for release 1.3, and its LEF pins were not compared with 1.1's; the steps of `make signoff` that make them had not run when the run was stopped. The outline, pins and macro places are 1.0's, from the same floorplan scripts.
+- No hand-off views were written for release 1.3, and its LEF pins were not compared with 1.1's; the steps of `make signoff` that make them were still running when the run was stopped, so they are not part of it. The outline, pins and macro places are 1.0's, from the same floorplan scripts.
 - The per-pair crossing slack table of release 1.2 was not made again. The crossings' bounds are timed by
   sign-off's slack check, which passes at every corner.
 - Mutants 25 (u_correlator.close_stage without reset) and 90 (u_sequencer.shadow_load without reset)

@@ -141,7 +141,7 @@ here are those of the ECO's patched copy, which is the locked bench of tb/ since
      - A lane losing alignment, a slot mismatch, a clear or a stopped sequencer leaves a gap of a subframe with the lost bit at 0 and the slot numbers in order
      - high
      - Both flags are set by a slot mismatch, either lane losing alignment, the clear sweep and CONTROL.enable at 0
-     - bench ``lane_stop`` (lane 1 alone and then lane 0 alone stopped, the next packets against the model), ``errors`` (the packets after a slot mismatch, and a lane reset in five trials one core cycle apart across carrier 1's queue cycle, in which exactly one of carrier 1's packet and its next packet must read 1; an RTL probe that lets an event of the queue cycle into the packet fails it, run record queue-cycle) and ``clear`` (the first packets after an accepted clear, against the model). A clear is accepted only while the sequencer is disabled, so the clear sweep's own term cannot be told apart from the enable term at the ports
+     - bench ``lane_stop`` (lane 1 alone and then lane 0 alone stopped, the next packets against the model), ``errors`` (the packets after a slot mismatch, and a lane reset in five trials one core cycle apart across carrier 1's queue cycle, in which exactly one of carrier 1's packet and its next packet must read 1; an RTL probe that lets an event of the queue cycle into the packet fails it, run record queue-cycle) and ``clear`` (the first packets after an accepted clear, against the model). A clear is accepted only while the sequencer is disabled, so the clear sweep's own term cannot be told apart from the enable term at the ports. Since release 1.4 a slot takes the flags as it starts (M7), and the ``errors`` run fails on its queue cycle sweep and on the two packets queued while disabled, which check 1.1's rule
    * - E3
      - The closure ECO's round script starts from the base layout and writes into 1.0's results, and its repair splits clock nets, upsizes clock drivers and places with nothing locked
      - medium
@@ -230,3 +230,29 @@ Five faults were found in release 1.2's RTL after its layout, and each is mended
      - low
      - A second counter runs from every later completion and is handed to the slot at its start
      - slot cycle bench (tests/extra/slot_cycles.sv with the case ``slot_wait``), which measures each slot at the sample memories' pins and compares SLOT_CYCLES with it
+
+Release 1.4
+-----------
+
+Two faults were found in release 1.3's RTL after its layout, and both are mended in the RTL of release 1.4
+(doc/plan.rst, Release 1.4). Each case named here fails on 1.3's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M6
+     - A lane that stays unaligned for a subframe after a word gap, a lane reset or a stream error keeps its completed midamble, which pairs with the other lane's completion of the next subframe, so a slot runs on antennas of two subframes
+     - high
+     - A lane's completion is withdrawn as soon as the lane is unaligned
+     - bench ``stale_gap``, ``stale_reset`` and ``stale_error``, and ``lane_stop`` with its expected packets under the new rule
+   * - M7
+     - A loss event while a slot runs goes into that slot's packets, which follow on, and the next slot that runs reads lost = 0 although it does not follow on
+     - low
+     - The slot takes both loss flags as it starts, and its packets carry them
+     - bench ``outage_loss``, and ``word_gap`` with its expected lost bits under the new rule. The locked bench's ``errors`` run checks 1.1's rule (a lane reset across carrier 1's queue cycle, and a slot whose packets are queued after the sequencer is disabled) and fails under the new one; it stands in signoff/pending

@@ -178,10 +178,13 @@ The lost bit (header bit 22) is 1 when the packet does not follow on from the pr
 carrier, so the receiver must not track across it. It is new in release 1.1 (ID[7:0] = 0x02). Release 1.0
 (ID[7:0] = 0x01) always sends 0 in this bit.
 
-Each carrier has a loss flag. The flag is set in every cycle in which one of the events below occurs, and
-it is copied into the carrier's packet entry when the sequencer queues a packet of that carrier. In that
-same cycle the flag clears, unless a setting event also occurs in that cycle. The header shows the bit as
-the entry holds it, so a packet that waits behind the other carrier's keeps the value it was queued with.
+Each carrier has a loss flag, which is set in every cycle in which one of the events below occurs. A slot
+takes both carriers' flags in the cycle in which it starts (the sequencer takes both completions), and
+both flags clear in that cycle unless a setting event also occurs in it. The slot's packets carry the bits
+it took. An event that comes while the slot runs, or in its start cycle, stays in the flag for the slots
+after it, since the slot's own midambles were complete before it. A skipped carrier-slot or a dropped
+packet sets the flag again, so the bit that it took is not lost. A packet that waits behind the other
+carrier's keeps its bit.
 
 ============================================== ============== ===============================================
 Event                                          Carriers       Note
@@ -201,6 +204,11 @@ CONTROL.enable is 0                            both           after a core reset
 For example, with ul_slots = 1 and result_tready held low for a subframe, carrier 0's next carrier-slot is
 skipped, and carrier 0's packet after that has lost = 1 while carrier 1's does not, unless carrier 1 was
 also dropped or skipped.
+
+As a second example, take ul_slots = 3 and an outage of both lanes that begins while slot 0 runs and hides
+slot 1's slot_start. Both lanes become unaligned during slot 0, after it has taken the flags, so both of
+slot 0's packets read 0. Slots 1 and 2 of that subframe are lost, and both packets of the next slot that
+runs read 1.
 
 Registers
 ---------
@@ -319,8 +327,12 @@ The code register gives the basic midamble bits b(n), n = 0 to 127, with b(n) in
 The complex chip is c(n) = m(n) j^(n mod 4), with m(n) = +1 for b(n) = 0 and -1 for b(n) = 1. User u
 (0 to 15) has the midamble shifted by 8 u chips, and its channel taps are shifts 8 u to 8 u + 7.
 
-A lane's completion of a midamble stands until that lane starts writing its next midamble window. A newer
-completion of the same lane replaces it, and completions are not queued. A slot k runs when CONTROL.enable
+A lane's completion of a midamble stands while the lane stays aligned, until that lane starts writing its
+next midamble window. A newer completion of the same lane replaces it, and completions are not queued. A
+lane that becomes unaligned withdraws its completion at once, whatever the cause (a word gap, a lane reset,
+a stream error or a lost word). Such a lane writes no window before the next subframe boundary it can place,
+and its completion would otherwise meet the other lane's completion of a later subframe. The eight antennas
+of a slot that runs therefore come from one slot of one subframe. A slot k runs when CONTROL.enable
 is 1, no clear runs, the sequencer is idle, and the completions that stand for both lanes are of slot k. A
 pair that comes together while the slot before is still running waits and runs as soon as the sequencer is
 idle, provided both completions still stand then.
@@ -441,7 +453,8 @@ core_rst_n       Clears the sequencer, LMS engine, profile unit, streamer and re
                  unaligned. Memory contents are kept. A control transfer waiting on it completes
                  after it ends.
 laneN_rst_n      Clears lane N's capture registers and both sides of its FIFO, and makes lane N    40 ns
-                 unaligned. A midamble in progress is not completed. The rest keeps running.
+                 unaligned. A midamble in progress is not completed, and lane N's completion
+                 that waits is withdrawn. The rest keeps running.
 ctrl_rst_n       Clears the control port's handshake in both domains. A transfer in progress is   40 ns
                  abandoned without an acknowledge, and its access is made whole or not at all.
                  The registers keep their values.

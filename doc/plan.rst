@@ -486,3 +486,27 @@ The bench cases ``word_gap`` and ``lane_skew``, the slot cycle bench (tests/extr
 register port's reset skew test (make control-skew) cover them, and each fails on 1.2's RTL. The case
 ``lane_stop`` keeps its scenario, and its expected packets now follow the new alignment rule. make lockstep
 compares the RTL with 1.1's RTL carrying the same mends in its ungated form.
+
+Release 1.4: completion lifetime and loss flag timing
+-----------------------------------------------------
+
+Release 1.4 mends two rules of 1.3 in the RTL and is laid out again by a new run of the flow on the same
+outline, pins and macro places. ID[7:0] stays 0x02.
+
+* Completion lifetime (``slot_sequencer``). A lane's waiting completion goes as soon as the lane is
+  unaligned. In 1.3 it went only when the lane started its next window, and an unaligned lane starts none.
+  After a word gap or a lane reset the lane stays unaligned until a subframe boundary that it can place,
+  which may be a whole subframe later, so its completion met the other lane's completion of the next
+  subframe and the slot ran on antennas of two subframes. A stream error before the window does the same
+  where ul_slots is 1. The sequencer now reads each receiver's aligned output beside its window start.
+* Loss flag timing (``result_streamer``). The slot takes both carriers' loss flags as it starts, and its
+  packets carry what it took. In 1.3 a packet took its carrier's flag when it was queued, so an event
+  during the slot's processing went into the slot's own packets, which do follow on, and not into those
+  of the next slot that runs, which do not. The sequencer passes its slot start to the streamer, and each
+  carrier gets one more flop for the bit that the slot took.
+
+The bench cases ``stale_gap``, ``stale_reset`` and ``stale_error`` cover the first rule and ``outage_loss``
+the second, and each fails on 1.3's RTL. ``lane_stop`` keeps its scenario, and after its second stop lane
+0's old completion no longer pairs with lane 1's completion of the following subframe. The expected lost
+bits of ``word_gap`` change, since its gap begins while slot 0 runs. make lockstep compares the RTL with
+1.1's RTL carrying the same mends in its ungated form.

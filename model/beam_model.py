@@ -33,6 +33,7 @@ TAPS = 8
 SLOTS = 6
 WORD_GAP_LIMIT = 64
 CORE_CYCLES_PER_LANE_CYCLE = 1.125
+CORE_PERIOD_NS = 7.2338
 
 INITIAL_WEIGHT = (256, 0)
 ID_VALUE = 0xBEA50002
@@ -280,11 +281,12 @@ def packet_words(memories, carrier, slot, user_map, overrun=False, lost=False):
 class LaneReceiver:
     """Alignment, slot numbering and midamble capture of one lane, driven word by word in core time."""
 
-    def __init__(self, lane, sample_memory, status, on_lost=None):
+    def __init__(self, lane, sample_memory, status, on_lost=None, on_unaligned=None):
         self.lane = lane
         self.sample_memory = sample_memory
         self.status = status
         self.on_lost = on_lost
+        self.on_unaligned = on_unaligned
         self.reset()
         self.wrote = False
         self.window_started = False
@@ -305,15 +307,24 @@ class LaneReceiver:
         self.aligned = False
         self.window_writes = 0
 
+        # an unaligned lane writes no window before a subframe boundary, so its completion goes now
+        if self.on_unaligned is not None:
+            self.on_unaligned(time, self.lane)
+
     def watchdog(self, time):
         """Word-gap rule up to the given time."""
         if self.last_word_time is None or time - self.last_word_time <= WORD_GAP_LIMIT:
             return
-        self.lose(self.last_word_time + WORD_GAP_LIMIT)
 
         # The chip count restarts as after a reset, aligned or not. Chips counted across the gap would
         # let a slot_start that the gap hid pass for a subframe boundary.
+        self.restart(self.last_word_time + WORD_GAP_LIMIT)
+
+    def restart(self, time):
+        """Chip count restart, at a word gap or a lane reset."""
+        self.lose(time)
         self.chip = -1
+        self.last_word_time = None
 
     def word(self, time, slot_start, stream, sample, ul_slots):
         """One valid word; returns the completed slot number or None."""
@@ -386,8 +397,8 @@ class Status:
 class LossFlags:
     """The lost flag of each carrier, in core cycles.
 
-    A queued packet takes the events of the cycles before its queue cycle. An event in the queue cycle
-    itself stays in the flag for the carrier's next packet.
+    A slot takes the events of the cycles before its start cycle into its packets. An event in the start
+    cycle itself, or during the slot, stays in the flag for the packets of the slots after it.
     """
 
     def __init__(self):
@@ -410,7 +421,7 @@ class LossFlags:
         return self.first[carrier] is not None
 
     def take(self, time, carrier):
-        """Value of a packet queued at this time; the flag keeps only events of the queue cycle."""
+        """Value for the packets of a slot started at this time; the flag keeps only events of that cycle."""
         cycle = math.floor(time)
         if self.first[carrier] is None:
             return False
@@ -465,7 +476,8 @@ class Block:
         self.status = Status()
         self.sample_memory = [[[(0, 0)] * MIDAMBLE_CHIPS for _ in range(ANTENNAS)] for _ in range(2)]
         self.lost = LossFlags()
-        self.lanes = [LaneReceiver(lane, self.sample_memory, self.status, self.lost.set_both) for lane in range(2)]
+        self.lanes = [LaneReceiver(lane, self.sample_memory, self.status, self.lost.set_both, self.withdraw)
+                      for lane in range(2)]
         self.registers = dict(REGISTER_RESET)
         self.enable = False
         self.commit_pending = False
@@ -473,6 +485,7 @@ class Block:
         self.clear_until = None
         self.pending = [None, None]
         self.busy = False
+        self.slot_lost = [None, None]
         self.reading_since = None
         self.entries = [None, None]
         self.sending = None
@@ -497,8 +510,9 @@ class Block:
 
     def run(self):
         stopped = [set(), set()]
+        resets = [[], []]
         control_time = 0.0
-        latency = self.timing.control_latency_ns / 7.2338
+        latency = self.timing.control_latency_ns / CORE_PERIOD_NS
         for position, event in enumerate(self.events):
             time, kind, address, argument, data = event
             start = max(self.slot_time(0, time), control_time)
@@ -513,13 +527,21 @@ class Block:
             elif kind == 0x05:
                 self.schedule(start, self.set_tready, data)
             elif kind == 0x03:
-                raise NotImplementedError("reset pulses are not modelled")
+                if address not in (1, 2):
+                    raise NotImplementedError("core and control reset pulses are not modelled")
+
+                # words at the pins during the pulse and those still in the crossing are dropped
+                lane = address - 1
+                end = start + data / 1000.0 / CORE_PERIOD_NS + self.timing.fifo_latency
+                resets[lane].append((start, end))
+                self.schedule(start, self.lane_reset, lane)
 
         for lane in range(2):
             for index, word in enumerate(self.lane_words[lane]):
                 if word is not None and index not in stopped[lane]:
                     time = self.slot_time(lane, index) + self.timing.fifo_latency
-                    self.schedule(time, self.lane_word, lane, word)
+                    if not any(first <= time <= last for first, last in resets[lane]):
+                        self.schedule(time, self.lane_word, lane, word)
 
         while self.queue:
             time, _, action, arguments = heapq.heappop(self.queue)
@@ -540,8 +562,12 @@ class Block:
         if completed is not None:
             self.completion(time, lane, completed)
 
+    def lane_reset(self, time, lane):
+        self.log.append((time, "lane %d reset" % lane))
+        self.lanes[lane].restart(time)
+
     def withdraw(self, time, lane):
-        """A lane's completion stands until that lane starts writing its next midamble window."""
+        """A lane's completion stands while the lane stays aligned, until it starts its next midamble window."""
         if self.pending[lane] is not None:
             self.log.append((time, "lane %d withdraws slot %d" % (lane, self.pending[lane])))
         self.pending[lane] = None
@@ -555,6 +581,9 @@ class Block:
         if self.busy:
             raise ModelError("midamble completed while the previous slot is still processed")
         self.pending[lane] = slot
+
+        # the other lane's word gap is only seen at its next word, and it may already have withdrawn
+        self.lanes[1 - lane].watchdog(time)
         other = self.pending[1 - lane]
         if other is None:
             return
@@ -569,6 +598,7 @@ class Block:
         self.pending = [None, None]
         self.busy = True
         self.reading_since = time
+        self.slot_lost = [self.lost.take(time, carrier) for carrier in range(2)]
         self.schedule(time + self.timing.slot_start_delay, self.carrier_start, 0, slot)
 
     def carrier_start(self, time, carrier, slot):
@@ -587,7 +617,7 @@ class Block:
         process_carrier_slot(self.memories, shadow, carrier, slot, samples)
         self.log.append((time, "carrier-slot (%d, %d) starts, map %04x" % (carrier, slot, shadow.user_map(slot))))
         duration = self.timing.carrier_cycles(shadow, slot)
-        packet = {"carrier": carrier, "slot": slot, "map": shadow.user_map(slot)}
+        packet = {"carrier": carrier, "slot": slot, "map": shadow.user_map(slot), "lost": self.slot_lost[carrier]}
         self.schedule(time + duration, self.carrier_end, carrier, slot, packet)
 
     def carrier_end(self, time, carrier, slot, packet):
@@ -603,18 +633,11 @@ class Block:
 
     def queue_packet(self, time, packet):
         carrier = packet["carrier"]
-        for lane in self.lanes:
-            lane.watchdog(time)
         if self.entries[carrier] is not None:
             self.status.set("packet_dropped")
             self.lost.set(time, carrier)
             self.log.append((time, "packet (%d, %d) dropped" % (carrier, packet["slot"])))
             return
-        packet["lost"] = self.lost.take(time, carrier)
-
-        # a disabled sequencer sets the flag in the queue cycle too
-        if not self.enable:
-            self.lost.set(time, carrier)
         self.entries[carrier] = packet
         self.start_sending(time)
 

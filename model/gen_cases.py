@@ -182,6 +182,10 @@ class Run:
         self.add(first, 0x04, lane, 0, length)
         self.silence(lane, first_chip, end_chip)
 
+    def reset_lane(self, lane, chip, length_ps):
+        """Lane reset pulse from the word slot of one chip of that lane."""
+        self.add(self.chip_slot[lane][chip], 0x03, lane + 1, 0, length_ps)
+
     def window_end(self, slot_start_chip):
         """Word slot of the later lane's last midamble word of a slot."""
         chip = slot_start_chip + bm.MIDAMBLE_FIRST_CHIP + bm.MIDAMBLE_CHIPS - 1
@@ -318,6 +322,10 @@ def lost_bits(block):
     return [(packet[0] >> 22) & 1 for packet in block.packets]
 
 
+def status_reads(run):
+    return [event[4] for event in run.events if event[1] == 0x02 and event[2] == bm.STATUS]
+
+
 # Runs
 
 def workload():
@@ -419,7 +427,7 @@ def lane_stop():
     run.slot(scene, 1, 1000)
     realigned = run.slot(scene, 0, 1000)
     lane1_lost = run.slot(scene, 0, 1000)
-    run.slot(scene, 0)
+    last = run.slot(scene, 0)
     run.data(TAIL_CHIPS)
 
     # slot_start on stream 0 of chip 420 of lane 0, inside the midamble
@@ -450,13 +458,16 @@ def lane_stop():
     time = run.read(run.chip_time(realigned + 980), bm.STATUS, aligned | flags)
     run.write(time, bm.STATUS, flags)
     run.read(run.chip_time(lane1_lost + 980), bm.STATUS, aligned | flags)
+
+    # late enough that a slot run on lane 0's withdrawn completion would have sent its packets
+    run.read(run.chip_time(last + 1300), bm.STATUS, aligned | flags)
     block = run.finish()
 
-    # Each stopped lane waits for the next subframe boundary. Lane 0's last completion still stands after
-    # its stop, so it pairs with lane 1's slot 0 of the following subframe.
+    # Each stopped lane waits for the next subframe boundary. Lane 0's stop restarts its chip count and so
+    # withdraws its last completion, and lane 1's slot 0 of the following subframe runs with nothing.
     headers = [header_of(p) for p in block.packets]
-    assert headers == [(0, 0, 0x0006), (1, 0, 0x0006)] * 3, headers
-    assert lost_bits(block) == [1] * 6, lost_bits(block)
+    assert headers == [(0, 0, 0x0006), (1, 0, 0x0006)] * 2, headers
+    assert lost_bits(block) == [1] * 4, lost_bits(block)
     return run
 
 
@@ -478,7 +489,7 @@ def word_gap():
     run.build_lanes()
 
     # No valid word from chip 600 of slot 0 to chip 111 of slot 1, so slot 1's slot_start is never sent.
-    # Slot 0's packets are queued after the gap, so the gap's lost event goes into them.
+    # Slot 0 started before the gap, so the gap's lost event goes into the next slot's packets.
     for lane in range(2):
         run.silence(lane, first + 600, first + bm.CHIPS_PER_SLOT + 111)
 
@@ -498,7 +509,137 @@ def word_gap():
     # slot 0 before the gap and the next subframe that the lanes see whole
     headers = [header_of(p) for p in block.packets]
     assert headers == [(0, 0, 0x0003), (1, 0, 0x0003)] * 2, headers
-    assert lost_bits(block) == [1, 1, 0, 0], lost_bits(block)
+    assert lost_bits(block) == [1, 1, 1, 1], lost_bits(block)
+    return run
+
+
+def stale_run(name, seed, wrong_stream_chip=None):
+    """Two lanes each fail once, in the gaps after subframes 2 and 3, and each completes one slot 0 alone.
+
+    Lane 1 fails after subframe 2 and lane 0 after subframe 3. Each failure restarts the lane's chip count a
+    few chips before a slot_start, so that lane stays unaligned through the next subframe. Lane 0 completes
+    slot 0 of subframe 3 alone and lane 1 that of subframe 4 alone. Lane 0's restart withdraws its
+    completion, so no slot runs on antennas 0 to 3 of subframe 3 and 4 to 7 of subframe 4.
+    """
+    run = Run(name, 8, seed)
+    code = code_words(run.rng)
+    maps = [0x0033]
+    scene = Scene(run.rng, code, maps, "typical")
+    run.setup(code, maps, "typical", ul_slots=1, passes=1)
+    run.data(PREAMBLE_CHIPS)
+    subframes = [run.slot(scene, 0, bm.CHIPS_PER_SLOT + SUBFRAME_GAP_CHIPS) for _ in range(7)]
+    run.data(TAIL_CHIPS)
+
+    # stream 5 in place of stream 2, lane 1 in subframe 3 and lane 0 in subframe 4, before the window
+    if wrong_stream_chip is not None:
+        run.wrong_streams[1, subframes[3] + wrong_stream_chip, 2] = 5
+        run.wrong_streams[0, subframes[4] + wrong_stream_chip, 2] = 5
+    run.build_lanes()
+
+    # A slot ends before the next gap even at the slow bound, so that the failures only concern pairing.
+    registers = dict(bm.REGISTER_RESET)
+    registers[bm.CONFIG] = 0x01
+    registers[bm.USERMAP] = maps[0]
+    shadow = bm.ProcessingSet(registers)
+    slow = bm.Timing(True)
+    longest = slow.slot_start_delay + 2 * slow.carrier_cycles(shadow, 0) + slow.carrier_gap
+    cycles_per_chip = 8 * run.spacing * bm.CORE_CYCLES_PER_LANE_CYCLE
+    window_to_gap = (bm.CHIPS_PER_SLOT + 4 - bm.MIDAMBLE_FIRST_CHIP - bm.MIDAMBLE_CHIPS - 2) * cycles_per_chip
+    assert longest + 2000 < window_to_gap, (longest, window_to_gap)
+
+    aligned = status_mask("lane0_aligned", "lane1_aligned")
+    flags = status_mask("lane0_lost", "lane1_lost", "slot_mismatch", "sample_overrun")
+    time = run.read(run.chip_time(subframes[2] + 600), bm.STATUS, aligned | flags)
+    run.write(time, bm.STATUS, flags)
+    run.read(run.chip_time(subframes[3] + 600), bm.STATUS, aligned | flags)
+    run.read(run.chip_time(subframes[4] + 600), bm.STATUS, aligned | flags)
+    run.read(run.chip_time(subframes[5] + 600), bm.STATUS, aligned | flags)
+    return run, maps[0], subframes
+
+
+def check_stale_run(run, user_map):
+    block = run.finish()
+
+    # subframes 0 to 2, then 5 and 6 once both lanes are aligned again
+    headers = [header_of(p) for p in block.packets]
+    assert headers == [(0, 0, user_map), (1, 0, user_map)] * 5, headers
+    assert lost_bits(block) == [1, 1, 0, 0, 0, 0, 1, 1, 0, 0], lost_bits(block)
+    assert status_reads(run) == [0x0003, 0x0801, 0x0C02, 0x0C03], status_reads(run)
+    return run
+
+
+def stale_gap():
+    run, user_map, subframes = stale_run("stale_gap", 112)
+    gap = bm.CHIPS_PER_SLOT + 4
+    run.silence(1, subframes[2] + gap, subframes[2] + gap + 16)
+    run.silence(0, subframes[3] + gap, subframes[3] + gap + 16)
+    return check_stale_run(run, user_map)
+
+
+def stale_reset():
+    run, user_map, subframes = stale_run("stale_reset", 113)
+    gap = bm.CHIPS_PER_SLOT + 4
+    run.reset_lane(1, subframes[2] + gap, 1000000)
+    run.reset_lane(0, subframes[3] + gap, 1000000)
+    return check_stale_run(run, user_map)
+
+
+def stale_error():
+    """A stream error before the window leaves a lane unaligned for the rest of its subframe, as a restart
+    does: lane 1 in subframe 3 and lane 0 in subframe 4. Losing alignment withdraws lane 0's completion."""
+    run, user_map, _ = stale_run("stale_error", 115, wrong_stream_chip=100)
+    return check_stale_run(run, user_map)
+
+
+def outage_loss():
+    run = Run("outage_loss", 4, 114)
+    code = code_words(run.rng)
+    maps = [0x0003, 0x0030, 0x0500]
+    scene = Scene(run.rng, code, maps, "typical")
+    run.setup(code, maps, "typical", ul_slots=3, passes=2)
+    run.data(PREAMBLE_CHIPS)
+    subframes = []
+    for _ in range(4):
+        subframes.append([run.slot(scene, 0), run.slot(scene, 1),
+                          run.slot(scene, 2, bm.CHIPS_PER_SLOT + SUBFRAME_GAP_CHIPS)])
+    run.data(TAIL_CHIPS)
+    run.build_lanes()
+
+    # Neither lane sends a valid word from chip 520 of subframe 2's slot 0 to chip 6 of its slot 1, while
+    # the sequencer still runs slot 0. The loss of alignment comes after slot 0 started, so it belongs
+    # to the packets of the next slot that runs, slot 0 of subframe 3.
+    outage = subframes[2][0]
+    for lane in range(2):
+        run.silence(lane, outage + 520, outage + bm.CHIPS_PER_SLOT + 6)
+
+    registers = dict(bm.REGISTER_RESET)
+    registers[bm.CONFIG] = 0x13
+    for i, word in enumerate(user_map_words(maps)):
+        registers[bm.USERMAP + i] = word
+    shadow = bm.ProcessingSet(registers)
+    cycles_per_chip = 8 * run.spacing * bm.CORE_CYCLES_PER_LANE_CYCLE
+    fast = bm.Timing(False)
+    shortest = fast.slot_start_delay + 2 * fast.carrier_cycles(shadow, 0) + fast.carrier_gap
+    silent_after = (520 - bm.MIDAMBLE_FIRST_CHIP - bm.MIDAMBLE_CHIPS - 2) * cycles_per_chip + bm.WORD_GAP_LIMIT
+    assert silent_after + 2000 < shortest, (silent_after, shortest)
+
+    aligned = status_mask("lane0_aligned", "lane1_aligned")
+    flags = status_mask("lane0_lost", "lane1_lost", "slot_mismatch", "sample_overrun")
+    time = run.read(run.chip_time(outage + 300), bm.STATUS, aligned | flags)
+    run.write(time, bm.STATUS, flags)
+    run.read(run.chip_time(subframes[2][2] + 300), bm.STATUS, aligned | flags)
+    run.read(run.chip_time(subframes[3][0] + 300), bm.STATUS, aligned | flags)
+    block = run.finish()
+
+    # every slot but slots 1 and 2 of subframe 2
+    headers = [header_of(p) for p in block.packets]
+    slots = [slot for subframe in range(4) for slot in range(3) if subframe != 2 or slot == 0]
+    assert headers == [(carrier, slot, maps[slot]) for slot in slots for carrier in range(2)], headers
+    lost = [0] * 2 * len(slots)
+    lost[0:2] = [1, 1]
+    lost[14:16] = [1, 1]
+    assert lost_bits(block) == lost, lost_bits(block)
+    assert status_reads(run) == [0x0003, 0x0C00, 0x0C03], status_reads(run)
     return run
 
 
@@ -775,7 +916,8 @@ def correlator_case():
     print("correlator   128 shifts x 8 antennas, peak |h| %d" % max(max(abs(t[0]), abs(t[1])) for row in taps for t in row))
 
 
-RUNS = [workload, levels, clear, lane_stop, slot4_first, shadow, stall, word_gap, lane_skew, slot_wait]
+RUNS = [workload, levels, clear, lane_stop, slot4_first, shadow, stall, word_gap, lane_skew, slot_wait, stale_gap,
+        stale_reset, stale_error, outage_loss]
 
 
 def main():

@@ -339,6 +339,68 @@ def test_completion_withdrawn():
     assert block.pending == [None, 2]
 
 
+def test_completion_withdrawn_at_restart():
+    # lane 0's word gap after its completion, seen at its next word
+    block = enabled_block()
+    block.lane_word(1000.0, 0, (False, 1, 0))
+    block.completion(1000.5, 0, 0)
+    block.lane_word(1100.0, 0, (False, 2, 0))
+    assert block.pending == [None, None]
+    block.completion(1200.5, 1, 0)
+    assert not block.busy and block.pending == [None, 0]
+
+    # and before lane 0 sends another word
+    block = enabled_block()
+    block.lane_word(1000.0, 0, (False, 1, 0))
+    block.completion(1000.5, 0, 0)
+    block.completion(1070.5, 1, 0)
+    assert not block.busy and block.pending == [None, 0]
+
+    # a shorter gap leaves the completion standing
+    block = enabled_block()
+    block.lane_word(1000.0, 0, (False, 1, 0))
+    block.completion(1000.5, 0, 0)
+    block.completion(1060.5, 1, 0)
+    assert block.busy
+
+    # lane reset, whether or not the lane was aligned
+    block = enabled_block()
+    block.completion(1000.5, 1, 0)
+    block.lane_reset(1200.5, 1)
+    block.completion(1300.5, 0, 0)
+    assert not block.busy and block.pending == [0, None]
+    assert block.status.sticky == 0
+
+
+def test_completion_withdrawn_unaligned():
+    # a stream error after the completion, with no restart of the count
+    block = enabled_block()
+    block.lanes[0].aligned = True
+    block.lanes[0].expected_stream = 1
+    block.lane_word(1000.0, 0, (False, 1, 0))
+    block.completion(1000.5, 0, 0)
+    block.lane_word(1010.0, 0, (False, 3, 0))
+    assert not block.lanes[0].aligned and block.pending == [None, None]
+    block.completion(1020.5, 1, 0)
+    assert not block.busy and block.pending == [None, 0]
+
+
+def test_lane_reset_drops_words():
+    """Words at the pins during the pulse and those in the crossing are dropped, the count restarts."""
+    words = [(False, 0, 0)] * 100
+    block = bm.Block(4, [words, words], [(20, 0x03, 1, 0, 100000)], bm.Timing(False))
+    block.run()
+    assert [lane.chip for lane in block.lanes] == [75, 99], [lane.chip for lane in block.lanes]
+
+    block = bm.Block(4, [words, words], [(20, 0x03, 0, 0, 100000)], bm.Timing(False))
+    try:
+        block.run()
+    except NotImplementedError:
+        pass
+    else:
+        raise AssertionError("core reset pulse accepted")
+
+
 # Packets
 
 def test_packet_format():
@@ -379,8 +441,8 @@ def drain(block):
 
 
 def queue(block, time, carrier, slot=0):
-    """Lost bit of a packet queued at this time, or None when it is dropped."""
-    packet = {"carrier": carrier, "slot": slot, "map": 0}
+    """Lost bit of a packet whose slot starts and which is queued at this time, or None when it is dropped."""
+    packet = {"carrier": carrier, "slot": slot, "map": 0, "lost": block.lost.take(time, carrier)}
     block.queue_packet(time, packet)
     if block.entries[carrier] is not packet:
         return None
@@ -397,7 +459,7 @@ def sent(block, time, carrier, slot=0):
 def enabled_block():
     block = bare_block()
     block.register_write(0.5, bm.CONTROL, 1)
-    assert [sent(block, 10.5, 0), sent(block, 300.5, 1)] == [1, 1]
+    assert [block.lost.take(10.5, carrier) for carrier in range(2)] == [True, True]
     assert not block.lost.is_set(0) and not block.lost.is_set(1)
     return block
 
@@ -411,11 +473,15 @@ def test_loss_flag_enable():
     block.register_write(1100.5, bm.CONTROL, 1)
     assert [sent(block, 1500.5, 1), sent(block, 1800.5, 0), sent(block, 2100.5, 0)] == [1, 1, 0]
 
-    # a packet queued while disabled clears nothing
+    # a slot that runs on after enable is cleared keeps what it took at its start
+    block.completion(2300.5, 0, 0)
+    block.completion(2300.5, 1, 0)
     block.register_write(2400.5, bm.CONTROL, 0)
-    assert sent(block, 2500.5, 0) == 1 and block.lost.is_set(0)
-    block.register_write(2800.5, bm.CONTROL, 1)
-    assert [sent(block, 3000.5, 0), sent(block, 3300.5, 0), sent(block, 3600.5, 1)] == [1, 0, 1]
+    drain(block)
+    assert packet_lost(block) == [0, 0] and block.lost.is_set(0) and block.lost.is_set(1)
+    time = block.packet_times[-1] + 100
+    block.register_write(time, bm.CONTROL, 1)
+    assert [sent(block, time + 200, 0), sent(block, time + 500, 0), sent(block, time + 800, 1)] == [1, 0, 1]
 
 
 def test_loss_flag_drop_and_skip():
@@ -480,6 +546,45 @@ def test_loss_flag_both_carriers():
     assert block.lost.is_set(0) and block.lost.is_set(1)
 
 
+def packet_lost(block, count=2):
+    return [(packet[0] >> 22) & 1 for packet in block.packets[-count:]]
+
+
+def run_slot(block, time, slot, event=None):
+    """Lost bits of one slot started at this time, with a lane loss at another time while it runs."""
+    block.completion(time, 0, slot)
+    block.completion(time, 1, slot)
+    assert block.busy
+    if event is not None:
+        block.lanes[0].aligned = True
+        block.lanes[0].lose(event)
+    drain(block)
+    return packet_lost(block)
+
+
+def test_loss_flag_slot_start():
+    block = enabled_block()
+
+    # a lane lost while the slot runs concerns the slot after it
+    assert run_slot(block, 1000.5, 0, event=1500.5) == [0, 0]
+    time = block.packet_times[-1] + 100
+    assert run_slot(block, time, 1) == [1, 1]
+
+    # in the start cycle itself
+    time = block.packet_times[-1] + 100
+    assert run_slot(block, time, 2, event=time + 0.3) == [0, 0]
+    time = block.packet_times[-1] + 100
+    assert run_slot(block, time, 0) == [1, 1]
+
+    # in the cycle before
+    time = block.packet_times[-1] + 100
+    block.lanes[1].aligned = True
+    block.lanes[1].lose(time - 1)
+    assert run_slot(block, time, 1) == [1, 1]
+    time = block.packet_times[-1] + 100
+    assert run_slot(block, time, 2) == [0, 0]
+
+
 def test_loss_flag_queue_cycle():
     block = enabled_block()
 
@@ -500,28 +605,37 @@ def test_loss_flag_cases():
     stall = gen.stall()
     assert gen.lost_bits(stall.block) == [1, 1, 1, 1, 0, 0, 0, 0, 1, 0, 1, 1, 1, 1, 1]
     lane_stop = gen.lane_stop()
-    assert gen.lost_bits(lane_stop.block) == [1] * 6
+    assert gen.lost_bits(lane_stop.block) == [1] * 4
+    word_gap = gen.word_gap()
+    assert gen.lost_bits(word_gap.block) == [1] * 4
     assert bare_block().read_value(0, bm.ID) == 0xBEA50002
-
-
-def status_reads(run):
-    return [event[4] for event in run.events if event[1] == 0x02 and event[2] == bm.STATUS]
 
 
 def test_gap_and_skew_cases():
     """Status as the two cases read it: the lanes stay unaligned after a gap, and a mismatch recovers."""
     word_gap = gen.word_gap()
-    assert status_reads(word_gap) == [0x0C00, 0, 0, 0x0003], status_reads(word_gap)
+    assert gen.status_reads(word_gap) == [0x0C00, 0, 0, 0x0003], gen.status_reads(word_gap)
     lane_skew = gen.lane_skew()
-    assert status_reads(lane_skew) == [0x0402, 0x1003, 0x0003], status_reads(lane_skew)
+    assert gen.status_reads(lane_skew) == [0x0402, 0x1003, 0x0003], gen.status_reads(lane_skew)
+
+
+def test_stale_and_outage_cases():
+    """A lone completion never pairs across a restart, and an outage during a slot concerns the next one."""
+    for build in (gen.stale_gap, gen.stale_reset, gen.stale_error):
+        run = build()
+        assert len(run.block.packets) == 10
+        assert gen.lost_bits(run.block) == [1, 1, 0, 0, 0, 0, 1, 1, 0, 0], build.__name__
+    outage = gen.outage_loss()
+    assert gen.lost_bits(outage.block)[12:16] == [0, 0, 1, 1]
 
 
 TESTS = [test_rounding, test_code_chips, test_single_path_correlation, test_correlator_case_files,
          test_profile_leak, test_lms_levels, test_drift, test_lane_alignment, test_word_gap_alignment,
-         test_window_start, test_slot_mismatch_keeps_newer, test_completion_withdrawn, test_packet_format,
+         test_window_start, test_slot_mismatch_keeps_newer, test_completion_withdrawn,
+         test_completion_withdrawn_at_restart, test_completion_withdrawn_unaligned, test_lane_reset_drops_words, test_packet_format,
          test_shadow_and_skip_in_block, test_loss_flag_enable, test_loss_flag_drop_and_skip,
-         test_loss_flag_both_carriers, test_loss_flag_queue_cycle, test_loss_flag_cases,
-         test_gap_and_skew_cases]
+         test_loss_flag_both_carriers, test_loss_flag_slot_start, test_loss_flag_queue_cycle,
+         test_loss_flag_cases, test_gap_and_skew_cases, test_stale_and_outage_cases]
 
 
 def main():

@@ -384,6 +384,7 @@ module beam_searcher
 
   // Sequencer
   logic         sequencer_busy;
+  logic         slot_start;
   logic         shadow_load;
   logic         queue_packet;
   logic         queue_carrier;
@@ -412,9 +413,11 @@ module beam_searcher
     .lane0_complete       (lane0_complete),
     .lane0_complete_slot  (lane0_complete_slot),
     .lane0_window_start   (lane0_window_start),
+    .lane0_aligned        (lane0_aligned),
     .lane1_complete       (lane1_complete),
     .lane1_complete_slot  (lane1_complete_slot),
     .lane1_window_start   (lane1_window_start),
+    .lane1_aligned        (lane1_aligned),
     .sample_overrun       (sample_overrun),
     .shadow_user_maps     (shadow_user_maps),
     .correlator_done      (correlator_done),
@@ -426,6 +429,7 @@ module beam_searcher
     .holds                (holds),
     .held_slot0           (held_slot0),
     .held_slot1           (held_slot1),
+    .slot_start           (slot_start),
     .shadow_load          (shadow_load),
     .correlator_start     (correlator_start),
     .profile_start        (profile_start),
@@ -469,6 +473,7 @@ module beam_searcher
     .queue_slot      (queue_slot),
     .queue_user_map  (queue_user_map),
     .queue_overrun   (queue_overrun),
+    .slot_start      (slot_start),
     .lose_both       (lose_both),
     .skip            (carrier_skipped),
     .skip_carrier    (skipped_carrier),

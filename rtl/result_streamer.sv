@@ -13,6 +13,7 @@ module result_streamer (
   input  logic [2:0]   queue_slot,
   input  logic [15:0]  queue_user_map,
   input  logic         queue_overrun,
+  input  logic         slot_start,
   input  logic         lose_both,
   input  logic         skip,
   input  logic         skip_carrier,
@@ -68,10 +69,12 @@ module result_streamer (
     end
   end
 
-  // Loss flags (release 1.1): carrier c's flag is set by a packet of c dropped, a carrier-slot of c
-  // skipped, or an event of both carriers. A packet of c that is queued takes the flag into its entry,
-  // and the flag clears in that cycle unless a setting event comes in the same cycle.
+  // Loss flags
+  // Carrier c's flag is set by a packet of c dropped, a carrier-slot of c skipped, or an event of both
+  // carriers. A slot takes both flags as it starts, and its packets carry what it took. An event during
+  // the slot, or in its start cycle, stays in the flag for the slots after it, whose packets it concerns.
   logic [1:0] lost_flag;
+  logic [1:0] slot_lost;
   logic [1:0] entry_lost;
   logic [1:0] lose;
   logic [1:0] queued;
@@ -87,12 +90,18 @@ module result_streamer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lost_flag  <= 2'b00;
+      slot_lost  <= 2'b00;
       entry_lost <= 2'b00;
     end else begin
-      lost_flag <= lose | (lost_flag & ~queued);
+      if (slot_start) begin
+        slot_lost <= lost_flag;
+        lost_flag <= lose;
+      end else begin
+        lost_flag <= lose | lost_flag;
+      end
       for (int c = 0; c < 2; c++) begin
         if (queued[c]) begin
-          entry_lost[c] <= lost_flag[c];
+          entry_lost[c] <= slot_lost[c];
         end
       end
     end

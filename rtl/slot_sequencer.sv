@@ -13,9 +13,11 @@ module slot_sequencer (
   input  logic         lane0_complete,
   input  logic [2:0]   lane0_complete_slot,
   input  logic         lane0_window_start,
+  input  logic         lane0_aligned,
   input  logic         lane1_complete,
   input  logic [2:0]   lane1_complete_slot,
   input  logic         lane1_window_start,
+  input  logic         lane1_aligned,
 
   input  logic         sample_overrun,
 
@@ -32,6 +34,7 @@ module slot_sequencer (
   input  logic [2:0]   held_slot0,
   input  logic [2:0]   held_slot1,
 
+  output logic         slot_start,
   output logic         shadow_load,
   output logic         correlator_start,
   output logic         profile_start,
@@ -92,6 +95,7 @@ module slot_sequencer (
   assign same_slot  = lane0_slot == lane1_slot;
   assign slot_take  = both_ready & same_slot & (state == IDLE) & enable & ~clearing;
   assign slot_drop  = both_ready & ~same_slot;
+  assign slot_start = slot_take;
 
   // A mismatch drops the completion that stood and keeps the one that has just arrived. Two that arrived
   // in the same cycle are both dropped.
@@ -108,6 +112,8 @@ module slot_sequencer (
     end
   end
 
+  // A completion goes once its lane is unaligned. Such a lane writes no window until it has seen a
+  // subframe boundary, so the completion could otherwise meet the other lane's completion of a later subframe.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane0_ready <= 1'b0;
@@ -117,7 +123,7 @@ module slot_sequencer (
     end else if (lane0_complete) begin
       lane0_ready <= 1'b1;
       lane0_slot  <= lane0_complete_slot;
-    end else if (lane0_drop | lane0_window_start) begin
+    end else if (lane0_drop | lane0_window_start | ~lane0_aligned) begin
       lane0_ready <= 1'b0;
     end
   end
@@ -131,7 +137,7 @@ module slot_sequencer (
     end else if (lane1_complete) begin
       lane1_ready <= 1'b1;
       lane1_slot  <= lane1_complete_slot;
-    end else if (lane1_drop | lane1_window_start) begin
+    end else if (lane1_drop | lane1_window_start | ~lane1_aligned) begin
       lane1_ready <= 1'b0;
     end
   end

@@ -46,6 +46,13 @@ top = "beam_searcher_tb"
 files = ["tb/beam_searcher_tb.sv"]
 plusargs = ["+test=word_gap", "+test=lane_skew"]
 
+# The completion lifetime and loss flag cases of release 1.4: a lane left unaligned for a subframe by a word
+# gap, a lane reset or a stream error while its completion waits, and an outage of both lanes while a slot runs
+[[extra_bench]]
+top = "beam_searcher_tb"
+files = ["tb/beam_searcher_tb.sv"]
+plusargs = ["+test=stale_gap", "+test=stale_reset", "+test=stale_error", "+test=outage_loss"]
+
 # The same bench with the memory enable and reset value rules of tests/extra/design_rules.sv bound in.
 # The clear case is the shortest run that reads and writes all eight SRAMs, and the resets run has the
 # core resets that begin with a falling edge, which the reset value rule judges.

@@ -239,6 +239,20 @@ and the same ports, registers, packets and ID[7:0] (0x02). What the chip sees ch
 * Timing models. New views must be written from the new layout with ``make handoff``. The release run
   did not reach that step (see Sign-off status), so release 1.2's views do not stand for 1.3.
 
+Release 1.4 changes
+-------------------
+
+Release 1.4 is a new layout of the RTL with two more rules mended, again with the outline, pins, pin order
+and macro places of 1.0 and the same ports, registers, packets and ID[7:0] (0x02). What the chip sees
+change:
+
+* Function. A lane's completed midamble is withdrawn as soon as the lane is unaligned, so a slot never
+  runs on the antennas of two subframes, and a slot takes both loss flags as it starts (interface
+  specification, sections Processing, Loss flag and Resets). After an outage that begins while a slot
+  runs, that slot's packets read lost = 0 and the packets of the next slot that runs read 1. In 1.3 it was
+  the other way round.
+* Timing models. New views are written from the new layout by ``make signoff``.
+
 Sign-off status
 ---------------
 

@@ -510,3 +510,11 @@ the second, and each fails on 1.3's RTL. ``lane_stop`` keeps its scenario, and a
 0's old completion no longer pairs with lane 1's completion of the following subframe. The expected lost
 bits of ``word_gap`` change, since its gap begins while slot 0 runs. make lockstep compares the RTL with
 1.1's RTL carrying the same mends in its ungated form.
+
+The bench is locked at release 1.1, and its errors run checks 1.1's rule, under which a packet takes its
+carrier's flag in its own queue cycle. It wants lost = 1 on the two packets of a slot that are queued after
+CONTROL.enable was cleared while the slot ran, and it wants some of five lane resets placed 8 to 4 cycles
+before carrier 1's header to go into carrier 1's packet. Under the new rule both go into later packets, so
+the run fails on exactly those checks and stands in signoff/pending. Coverage and mutants need every run
+to pass, so sign-off does not measure them for this release. make lockstep judges the errors run on its
+registers and accepts only those bench misses (tests/lockstep/bench_misses.tsv).

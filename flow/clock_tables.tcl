@@ -119,11 +119,15 @@ if { ![file readable $::env(CLOCK_DB)] } {
 }
 read_db $::env(CLOCK_DB)
 
-# A clock port that reaches anything but buffers has no tree yet
+# A clock port that reaches anything but buffers has no tree yet. Antenna diodes that the router put on
+# the port net are no sinks.
 foreach port {core_clk lane0_clk lane1_clk} {
   set direct {}
   foreach pin [get_pins -quiet -of_objects [get_nets $port] -filter "direction == input"] {
     set cell [sta::Instance_liberty_cell [get_cells -of_objects $pin]]
+    if { $cell ne "NULL" && [get_name $cell] eq "sg13g2_antennanp" } {
+      continue
+    }
     if { $cell eq "NULL" || ![sta::LibertyCell_is_buffer $cell] } {
       lappend direct [get_full_name $pin]
     }

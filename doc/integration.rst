@@ -256,14 +256,22 @@ change:
 Sign-off status
 ---------------
 
-The layout of release 1.3 comes from commit 8b46785 (run signoff-1.3, ``make signoff`` from a clean
-checkout; see its run record for the two stops of its sign-off command on configuration faults). Its sign-off ended SIGNOFF PASS.
-Setup and hold are met at every corner in both modes, and the core clock's insertion is 2.558 ns and its
-skew 0.548 ns at the slow corner (1.144 and 0.269 ns fast), within the plan's 2.7 and 0.6 ns. The result
-stream and control port budgets count from the mean arrival of the core and control clocks at their
-registers, so the chip times those ports with this insertion. No hand-off views were written for release 1.3, and its LEF pins were not compared with 1.1's; the steps of ``make signoff`` that make them were still running when the run was stopped, so they are not part of it. The outline, pins and macro places are 1.0's, from the same floorplan scripts. Release 1.2's views (commit 62bc737,
-run signoff-1.2), 1.1's (commit c6d6a07, run signoff-1.1-clean) and 1.0's (commit 4f5c576, run
-signoff-1.0) stay with those releases.
+The layout of release 1.4 comes from commit d8f2391 (run signoff-1.4, ``make signoff`` from a clean
+checkout in one piece). Its sign-off ended SIGNOFF FAIL, and the block is not signed off. One setup path misses
+by 0.096 ns at the slow corner, and three data inputs of the SRAM u_sample_buffer/u_sample0 are over their
+slew limit at the slow and typical corners (1.005 ns against 0.5952 ns slow). Both come from two weak
+buffers of the second ECO round (run record signoff-1.4, signoff/pending). The chip must not take this
+layout as timed until they are mended. The locked bench's errors run fails on its checks of 1.1's loss flag
+rule, which release 1.4 replaces, and that leaves sign-off's coverage and mutant counts unmeasured.
+
+The core clock's insertion is 2.808 ns at the slow corner (1.297 ns fast), over the plan's 2.7 ns, and its
+skew 0.535 ns (0.322 ns fast). These come from the own clock tables, which stopped in the run on antenna
+diodes at core_clk's port and were run again on its layout once mended. The result stream and control port
+budgets count from the mean arrival of the core and control clocks at their registers, so the chip times
+those ports with this insertion. The hand-off views were written and read back by the run, and the LEF's
+204 pins equal 1.1's (make lef-pins). The outline, pins and macro places are 1.0's. Release 1.2's views (commit 62bc737, run
+signoff-1.2), 1.1's (commit c6d6a07, run signoff-1.1-clean) and 1.0's (commit 4f5c576, run signoff-1.0)
+stay with those releases, and release 1.3 has none.
 
 What the block's sign-off leaves to the chip:
 

@@ -32,6 +32,7 @@ signoff-1.1              d865adf  sign-off (7)  +0.181       0.0           +0.05
 signoff-1.1-clean        c6d6a07  sign-off (8)  +0.181       0.0           +0.050     not run   0            1.258 (routed, 58.2%)
 signoff-1.2              62bc737  sign-off (9)  +0.108       0.0           +0.048     0         0            1.189 (routed)
 signoff-1.3              8b46785  sign-off (10) +0.053       0.0           +0.008     0         0            1.186 (routed)
+signoff-1.4              d8f2391  sign-off (11) -0.096       -0.096        +0.016     0         0            1.186 (routed)
 ======================== ======== ============= ============ ============= ========== ========= ============ ===========================
 
 (1) With the parasitics that sign-off extracted from the routed layout, read by the ECO stage before it
@@ -60,6 +61,8 @@ slew and capacitance (see the record).
 (10) Release 1.3: make signoff from a clean checkout of 8b46785 through the flow and its ECO round, then
 make -o eco signoff at faffb3f on the same layout after two stops of the sign-off command on configuration
 faults (see the record).
+(11) Release 1.4: make signoff from a clean checkout of d8f2391 in one piece; SIGNOFF FAIL on one setup
+path and three SRAM pin slews from the second ECO round, the errors run open (see the record).
 
 Records:
 
@@ -105,3 +108,6 @@ Records:
   (streamer-placement/).
 - signoff-1.3.rst: the release run of 1.3 (the RTL mends laid out again), the two stops of its sign-off
   command, its sign-off and the own checks on its layout, with the layout picture (layout-1.3.png).
+- signoff-1.4.rst: the release run of 1.4 (completion lifetime and loss flag timing mended, laid out
+  again) in one piece, its sign-off, the cause of its two misses, its own checks and the clock tables mended
+  after it, with the layout picture (layout-1.4.png); runs/signoff.csv holds its recorded figures.

@@ -7,30 +7,30 @@ eight antenna weights of each of 16 users by LMS, keeps a leaky power profile of
 and sends weights and profiles on a 32-bit AXI4-Stream. It is hardened flat in IHP SG13G2 with eight SRAMs,
 a 138.24 MHz core, two asynchronous 122.88 MHz lanes, a 50 MHz control port and a 25 MHz scan shift mode.
 
-<img src="runs/layout-1.3.png" alt="Final layout of release 1.3, cells coloured by unit" width="480">
+<img src="runs/layout-1.4.png" alt="Final layout of release 1.4, cells coloured by unit" width="480">
 
-Release 1.3's layout (run signoff-1.3; cells drawn by flow/save_image.py from the final DEF, wires left out): the
+Release 1.4's layout (run signoff-1.4; cells drawn by flow/save_image.py from the final DEF, wires left out): the
 correlator in blue, the profile unit in green, the LMS engine in red, the lanes in purple, the streamer in
 orange, the control logic in dark grey, the spare cells in black and the eight SRAMs in yellow.
 
-| Target | Limit | Measured (run signoff-1.3 unless named) |
+| Target | Limit | Measured (run signoff-1.4 unless named) |
 | --- | --- | --- |
-| Power on the bench workload, typical corner, func | at most 63.0 mW (release 1.2's goal) | 42.9 mW (1.2: 44.7, 1.1: 78.9) |
+| Power on the bench workload, typical corner, func | at most 63.0 mW (release 1.2's goal) | 43.8 mW (1.3: 42.9, 1.1: 78.9) |
 | Adaptation cycles (carrier-slot less correlation) | at most 34,000 | 32,841 (bench workload) |
 | Slot cycles (both carriers between midambles) | at most 79,488 | 73,859 (bench workload) |
-| Setup, extracted, func / shift | no negative slack | func slow +0.053 ns, typical +1.640, fast +1.988; shift +25.796 |
-| Hold, extracted, every corner, both modes | no negative slack | slow +0.192, typical +0.074, fast +0.008 ns |
-| Slew, capacitance, fanout | Liberty and SDC limits | met at every corner in both modes (electrical 19 of 19) |
-| Clock-pin slew, port-register skew | 150 ps at typical; 0.5 / 0.6 ns | 123.4 ps; 0.323 ns (core, slow) |
-| Core clock insertion and skew, slow / fast | 2.7, 0.6 ns | insertion 2.558 / 1.144, skew 0.548 / 0.269 (own clock tables) |
-| Lane capture skew, insertion, D - L spread, slow / fast | 0.5, 2.7, 0.6 ns | lane 0: 0.027 / 0.024, 0.872 / 0.380, 0.098 / 0.029; lane 1: 0.034 / 0.024, 1.077 / 0.449, 0.078 / 0.028 |
-| Lane windows at the pins, worst margin against the hub's 0.7 to 3.6 ns launch, slow / fast | not negative | setup 3.986 / 4.185 ns, hold 0.391 / 0.544 ns (own check on the run's layout and extraction) |
+| Setup, extracted, func / shift | no negative slack | **func slow -0.096 ns (1 endpoint, open)**, typical +1.660, fast +1.991; shift +25.745 |
+| Hold, extracted, every corner, both modes | no negative slack | slow +0.181, typical +0.085, fast +0.016 ns |
+| Slew, capacitance, fanout | Liberty and SDC limits | **three SRAM data pins over their slew limit at slow and typical (1.005 ns against 0.5952 slow), open**; every other pin met (electrical 15 of 19) |
+| Clock-pin slew, port-register skew | 150 ps at typical; 0.5 / 0.6 ns | 97.8 ps; 0.214 ns (core, slow) |
+| Core clock insertion and skew, slow / fast | 2.7, 0.6 ns | **insertion 2.808 / 1.297, open**; skew 0.535 / 0.322 (own clock tables, mended after the run, on its layout) |
+| Lane capture skew, insertion, D - L spread, slow / fast | 0.5, 2.7, 0.6 ns | lane 0: 0.045 / 0.029, 1.052 / 0.449, 0.096 / 0.033; lane 1: 0.063 / 0.038, 0.986 / 0.428, 0.211 / 0.070 (same tables) |
+| Lane windows at the pins, worst margin against the hub's 0.7 to 3.6 ns launch, slow / fast | not negative | setup 3.507 / 3.995 ns, hold 0.420 / 0.549 ns (own check in the run) |
 | Clock-domain crossings | every one listed and of its scheme; each bounded by the shorter period | crossings 12 of 12; the bounds are met in sign-off's slack check at every corner |
-| Scan chains | at most 500 flops, one clock each | 20 chains: 17 core of 498 or 499 (55 spare flops among them), 207, 207, 81; all 20 flush on the final database (own check) |
+| Scan chains | at most 500 flops, one clock each | 20 chains: 17 core of 498 or 499 (55 spare flops among them), 207, 207, 81; all 20 flush on the final database (own check in the run) |
 | Spare cells | about 60 groups, one per 200 x 200 um of rows | 55 groups of 11 cells (doc/generated/spares.rst) |
-| Die area | 3,372,000 to 3,380,000 um2 | 3,376,190 um2 (outline, pins and macros of 1.0; LEF pins not compared in this run, see Status) |
-| IR drop, antennas, DRC, LVS | 3% per rail, clean | IR drop 0.10% per rail; 0 antenna faults; DRC clean with the kit's extra rules (density rules not run, no fill); LVS clean |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.0% / 97.9%; 26 of 30 by the top bench alone, 29 of 30 with the extra benches, 19 of 20 in control logic |
+| Die area | 3,372,000 to 3,380,000 um2 | 3,376,190 um2; the hand-off LEF's 204 pins equal release 1.1's (make lef-pins in the run) |
+| IR drop, antennas, DRC, LVS | 3% per rail, clean | IR drop 0.11% on VSS, 0.07% on VDD; 0 antenna faults; DRC clean with the kit's extra rules (density rules not run, no fill); LVS clean |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | **not measured, open**: both stop at the locked bench's errors run (1.3: 99.0% / 97.9%, 29 of 30 and 19 of 20) |
 
 The specification is in doc/: the plan (architecture, floorplan, clocking, the RTL freeze and the
 releases), the interface (ports, registers, packets and number formats), the integration notes for the
@@ -39,61 +39,83 @@ run that decided something, with its history.
 
 ## Status
 
-Release 1.3 is 1.2's design with five function rules mended (doc/plan.rst, Release 1.3): a word gap
-restarts a lane's chip count, a slot mismatch keeps the newer completion, SLOT_CYCLES counts a slot that
-waited from its own completion, and the register port makes an access whole or not at all under a control
-reset and acknowledges no read that a core reset has begun to clear. Each mend has a test that fails on
-1.2's RTL: the bench cases `word_gap` and `lane_skew` (and `lane_stop` under the new rule), the slot cycle
-bench, and the register port's reset skew test. ID[7:0] stays 0x02.
+Release 1.4 is 1.3's design with two more function rules mended (doc/plan.rst, Release 1.4): a lane's
+waiting completion is withdrawn as soon as the lane is unaligned, so no slot runs on the midambles of two
+subframes, and a slot takes both loss flags as it starts, so an event while it runs marks the packets of
+the slots after it. Each mend has bench cases that fail on 1.3's RTL (`stale_gap`, `stale_reset` and
+`stale_error` for the first, `outage_loss` for the second), with `lane_stop` and `word_gap` regenerated
+under the new rules. ID[7:0] stays 0x02.
 
-`make signoff FLOW_CORES=10 SIGNOFF_JOBS=10` ran on a clean clone of commit 8b46785 through the flow and
-its ECO round. Its sign-off command was stopped twice on faults of the configuration, each fixed by a
-commit that the flow does not read (1.2's electrical rows in signoff/pending, which this layout no longer
-fails, and the names of two crossing sources), and `make -o eco signoff` then ran at faffb3f on the same
-layout (run record signoff-1.3). Its sign-off ended SIGNOFF PASS: every check passed, DRC with the kit's extra rules included, so release 1.3 is signed off by the project's sign-off. `signoff run --release` was not run.
+`make signoff FLOW_CORES=11 SIGNOFF_JOBS=11` ran from a clean clone of commit d8f2391 in one piece, through
+the flow, its two ECO rounds, the sign-off command, the own checks, the power breakdown, the integration
+tables, the hand-off views and the LEF pin comparison (run record signoff-1.4). Its sign-off command ended SIGNOFF FAIL, with 22 checks passed, slack and electrical failed, and bench,
+coverage, mutants and gatesim open on the errors run. Release 1.4 is therefore not signed off. The second
+ECO round's repair put two weak buffers on long nets, which give the one setup miss and the three SRAM pin
+slews, and the own clock tables could not measure in the run because of antenna diodes on core_clk's port
+net. Mended after the run, on the same layout they find the core clock's insertion at 2.808 ns, over the
+plan's 2.7 ns. The integration tables' clock table was not written by the run for the same reason. Every
+other own check, the power breakdown, the hand-off views with their read-back check and the LEF pin
+comparison passed in the run. signoff/pending lists each miss with its figure and cause. `signoff run
+--release` was not run, since its bars allow nothing open.
 
-The figures in this README come from run signoff-1.3 unless a row says otherwise. The own clock tables,
-lane windows, four-state simulation and scan flush in the table were run on the run's final database and
-extraction from this checkout, beside the run, and passed; the generated tables of the integration notes
-were written from them. The steps of `make signoff` after the sign-off command (its own checks, the power breakdown, the integration tables, the hand-off views and the LEF pin comparison) were still running when the run was stopped, so they are not part of it.
+The figures in this README come from run signoff-1.4 unless a row says otherwise.
 
 | Release | Commit | What it is | Sign-off |
 | --- | --- | --- | --- |
 | 1.0 | 4f5c576 | the block | signed off (run record signoff-1.0); rebuilds with `make signoff` from that commit |
 | 1.1 | c6d6a07 | the loss flag in the packet header, as an ECO on 1.0's layout | signed off (run record signoff-1.1); rebuilds with `make signoff` from that commit |
 | 1.2 | 62bc737 | the same function on a new base layer: register clock gates, a resized clock tree, spare cells, the crossing bound | not signed off: four items open (run record signoff-1.2) |
-| 1.3 | 8b46785 | five function mends of 1.2's RTL (word gap, completion pairing, slot cycle count, the register port under each reset), laid out again | signed off, SIGNOFF PASS (run record signoff-1.3); `--release` not run |
+| 1.3 | 8b46785 | five function mends of 1.2's RTL (word gap, completion pairing, slot cycle count, the register port under each reset), laid out again | SIGNOFF PASS, but not from one run in one piece, and without hand-off views (run record signoff-1.3) |
+| 1.4 | d8f2391 | completion lifetime and loss flag timing mended, laid out again | not signed off: SIGNOFF FAIL on one setup path and three SRAM pin slews, the core clock's insertion over its limit, the errors run open (run record signoff-1.4) |
+
+The loss flag ECO of release 1.1 (its patches and flow/eco1 scripts) runs at commit c6d6a07, and the
+streamer placement patches in runs/streamer-placement apply to 4f5c576. Neither is part of the build or CI.
 
 Open items and weaknesses:
 
-- `signoff run --release` was not run on release 1.3.
-- No hand-off views were written for release 1.3, and its LEF pins were not compared with 1.1's; the steps of `make signoff` that make them were still running when the run was stopped, so they are not part of it. The outline, pins and macro places are 1.0's, from the same floorplan scripts.
-- The per-pair crossing slack table of release 1.2 was not made again. The crossings' bounds are timed by
-  sign-off's slack check, which passes at every corner.
+- Release 1.4 is not signed off. One setup path misses by 0.096 ns and three SRAM data pins are over their
+  slew limit, both from buffers of the second ECO round (run record signoff-1.4), and the core clock's
+  insertion is 2.808 ns at the slow corner against 2.7 ns. A third ECO round, or repair of those nets on
+  sign-off's extraction, was not run, so none of the three is mended.
+- The own clock tables stopped in the run on antenna diodes at core_clk's port (CANNOT MEASURE), and so did
+  clock-tables-fails and the integration tables' clock table. flow/clock_tables.tcl skips the diodes since
+  7c74973; its figures above and doc/generated/clock_tables.rst come from that script on the run's layout,
+  after the run.
+- The bench is locked at release 1.1, and its errors run checks 1.1's loss flag rule, under which a packet
+  takes its carrier's flag in its own queue cycle. Under 1.4's rule it fails on exactly those checks:
+  packets 6 and 7, queued after CONTROL.enable was cleared while their slot ran, read lost 0 where it wants
+  1, and none of the five lane resets of its queue cycle sweep goes into carrier 1's packet. The run stands
+  in signoff/pending for bench and gatesim. make lockstep judges it on its registers and accepts those five
+  bench misses and no others (tests/lockstep/bench_misses.tsv); make lockstep-fails sees it fail with one
+  of them left off the list.
+- Coverage and mutants are not measured for release 1.4. Both need every run to pass, so sign-off stops
+  them at the errors run (pending). The last figures, 99.0% of lines, 97.9% of branches and mutants 29 of
+  30 and 19 of 20, are release 1.3's, on 1.3's RTL. Sign-off's coverage check still ran every run, the
+  extra benches with the new cases among them, and 21 of its 22 run logs end BENCH PASS, all but errors.
+- In the RTL, a completion that arrives in the two cycles after its lane loses alignment stands for one
+  cycle, in which a slot can take it; the model withdraws it at once. That midamble is whole and of the
+  current subframe, and no case sits on that cycle.
 - Mutants 25 (u_correlator.close_stage without reset) and 90 (u_sequencer.shadow_load without reset)
-  survive. The design rules bench catches both on the RTL (make design-rules-fails), but the flattened
-  copy that the mutants run keeps no unit names for its bound checks. shadow_load is a pulse that clears
-  itself in the first cycle after reset, and its only reader also needs commit_pending, which the reset
-  clears, so no test at the ports can see it.
+  survived in release 1.3's draw. The design rules bench catches both on the RTL (make design-rules-fails),
+  but the flattened copy that the mutants run keeps no unit names for its bound checks. shadow_load is a
+  pulse that clears itself in the first cycle after reset, and its only reader also needs commit_pending,
+  which the reset clears, so no test at the ports can see it.
 - The reset skew test models pin arrival times of flops only: logic has no delay, no flop goes metastable,
   the register file stand-in sees its reset without skew, and resets are swept around core edges only,
   not around the control clock edges of the acknowledge's crossing.
 - The model and the RTL differ by one chip on when a lane aligns after a reset or a word gap: the RTL
   aligns on a slot_start that follows exactly 864 counted chips, the model needs one more. No case sits on
   that boundary.
-- A completion stands while its lane is unaligned, so after a lane stops its last completion can pair
-  with the other lane's completion of the same slot number a subframe later, as the rules allow (bench
-  `lane_stop`); that packet mixes the antennas of two subframes.
-- Packets after a word gap in a lane that is already unaligned keep lost = 0, since such a gap is no loss
-  event under the loss flag rules (bench `word_gap`).
-- `lane_skew` runs for about 15 s, longer than the other cases.
+- The cases `stale_gap`, `stale_reset` and `stale_error` run at 8 lane cycles a word and take about 20 s
+  each, `outage_loss` about 18 s and `lane_skew` about 15 s, longer than the other cases.
 - The slot cycle bench tells slots apart by the carrier order of the sample reads, so it is meant only for
   runs without skipped carrier-slots or core resets.
 - Density rules not run; the block carries no fill.
+- No test places a loss event in the exact cycle of a slot start, which the rule gives to the later slots.
 - Weaknesses kept from 1.1: a skip of carrier 0 that set carrier 1's flag is not visible at the ports,
-  the clear term can't be told from the enable term, carrier 0's queue cycle is not swept, and the bench
-  reference counts a lane reset as a loss.
-- The lockstep check covers the states of the 16 bench runs, not every input sequence, and neither scan
+  the clear term can't be told from the enable term, and the bench reference counts a lane reset as a
+  loss.
+- The lockstep check covers the states of the 20 bench runs, not every input sequence, and neither scan
   nor shift mode.
 - In doc/plan.rst the Units table has a unit name wider than its column, which docutils reports as a
   malformed table.
@@ -111,8 +133,9 @@ Verilator, Icarus Verilog 13, KLayout, Python 3.11 and GNU make, with the IHP SG
 runs what CI runs (.ci/run calls it). Two groups run side by side. The function group runs the reference
 model's self-tests, a check that the committed cases equal the generator's output, the correlator unit
 bench, `signoff run` of the lock, design, bench, coverage and mutation checks (the extra benches of the
-configuration included), the lockstep comparison of the RTL with release 1.1's RTL carrying the same
-function mends (make lockstep, and make lockstep-fails on a gate with a wrong enable), the register port's
+configuration included; it ends SIGNOFF OPEN while the errors run stands in signoff/pending), the lockstep comparison of the RTL with release 1.1's RTL carrying the same
+function mends (make lockstep, in which the errors run may fail only on its listed bench misses, and make
+lockstep-fails on a gate with a wrong enable and on that list with one miss left off), the register port's
 reset skew test on a generic-cell netlist with each flop's reset and data pins delayed on their own (make
 control-skew, and make control-skew-fails on release 1.2's port), and the slot cycle bench at 4 and 12
 correlator shifts (make slot-cycles). The layout group runs the flow through detailed placement with the

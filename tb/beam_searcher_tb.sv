@@ -347,23 +347,45 @@ module beam_searcher_tb;
     endcase
   endfunction
 
-  // Lost flag reference for the runs without a case file. The bench sets a carrier's flag for each
-  // event that it causes or knows of, and a packet takes the flag when its header is first offered.
-  // A packet whose queue cycle may fall next to an event can read either value. A run that judges the
-  // lost bits itself turns the reference off.
+  // Lost flag reference for the runs without a case file. The bench records each event that it causes or
+  // knows of, as the span of time in which it reaches the core. A slot takes both carriers' flags as it
+  // starts, once both lanes' midambles are complete and the slot before has ended, and its packets read what
+  // it took; an event while it runs stays for the slots after it. We place the start from the later lane's
+  // midamble end, or from the last header of the slot before where the slot waited, and a packet whose slot
+  // may have started next to an event can read either value. A run that judges the lost bits itself turns
+  // the reference off.
   localparam int LOST_MARGIN_CYCLES = 20;
 
+  // A slot starts at most this many core cycles after the later lane's last midamble word reaches the pins,
+  // and at least one correlation (128 x ceil(128 / 12) cycles at the most shifts) before its first header.
+  localparam int SLOT_START_MAX_CYCLES = 60;
+  localparam int CORRELATION_MIN_CYCLES = 1408;
+
   bit lost_reference_on = 1'b1;
-  bit lost_flag [2] = '{1'b1, 1'b1};
-  realtime lost_time [2] = '{0.0, 0.0};
+  realtime lost_from [2][$];
+  realtime lost_to [2][$];
+  bit lost_carried [2][$];
   bit lost_enabled = 1'b0;
   int lost_writes_open = 0;
+  realtime lost_write_start = 0.0;
+  realtime lost_run_floor = 0.0;
   bit packet_lost = 1'b0;
   bit packet_lost_unsure = 1'b0;
+  bit slot_lost [2] = '{1'b0, 1'b0};
+  bit slot_lost_unsure [2] = '{1'b0, 1'b0};
+  realtime slot_start_lo = 0.0;
+  realtime last_header_time = 0.0;
+  bit last_header_carrier = 1'b1;
+  logic [2:0] last_header_slot = '0;
+
+  function automatic void lose_span(int carrier, realtime from, realtime to);
+    lost_from[carrier].push_back(from);
+    lost_to[carrier].push_back(to);
+    lost_carried[carrier].push_back(1'b0);
+  endfunction
 
   function automatic void lose(int carrier);
-    lost_flag[carrier] = 1'b1;
-    lost_time[carrier] = $realtime;
+    lose_span(carrier, $realtime, $realtime);
   endfunction
 
   function automatic void lose_both();
@@ -371,12 +393,104 @@ module beam_searcher_tb;
     lose(1);
   endfunction
 
-  function automatic void take_lost(bit carrier);
-    packet_lost = lost_flag[carrier];
-    packet_lost_unsure = lost_writes_open != 0
-                         || $realtime - lost_time[carrier] < real'(LOST_MARGIN_CYCLES) * core_period_ns;
-    if (lost_enabled)
-      lost_flag[carrier] = 1'b0;
+  // midamble ends of one lane after a time and up to a limit
+  function automatic int ends_between(int lane, realtime after, realtime limit, output realtime first,
+                                      output realtime last);
+    int count;
+    count = 0;
+    first = 0.0;
+    last = 0.0;
+    if (lane == 0) begin
+      foreach (u_lane0.midamble_end[i])
+        if (u_lane0.midamble_end[i] > after && u_lane0.midamble_end[i] <= limit) begin
+          if (count == 0)
+            first = u_lane0.midamble_end[i];
+          last = u_lane0.midamble_end[i];
+          count++;
+        end
+    end else begin
+      foreach (u_lane1.midamble_end[i])
+        if (u_lane1.midamble_end[i] > after && u_lane1.midamble_end[i] <= limit) begin
+          if (count == 0)
+            first = u_lane1.midamble_end[i];
+          last = u_lane1.midamble_end[i];
+          count++;
+        end
+    end
+    return count;
+  endfunction
+
+  // The first header of a slot: the slot took both flags at its start, which lies in [lo, hi]
+  function automatic void take_slot(realtime header_time);
+    realtime limit;
+    realtime after;
+    realtime lo;
+    realtime hi;
+    realtime margin;
+    realtime first [2];
+    realtime last [2];
+    int count [2];
+    limit = header_time - real'(CORRELATION_MIN_CYCLES) * core_period_ns;
+    after = (slot_start_lo > lost_run_floor) ? slot_start_lo : lost_run_floor;
+    count[0] = ends_between(0, after, limit, first[0], last[0]);
+    count[1] = ends_between(1, after, limit, first[1], last[1]);
+    if (count[0] == 0 || count[1] == 0) begin
+      lo = after;
+      hi = limit;
+    end else begin
+      lo = (first[0] > first[1]) ? first[0] : first[1];
+      hi = ((last[0] > last[1]) ? last[0] : last[1]) + real'(SLOT_START_MAX_CYCLES) * core_period_ns;
+      if (last_header_time > hi)
+        hi = last_header_time;
+    end
+    if (hi > limit)
+      hi = limit;
+    if (lo > hi)
+      lo = hi;
+    margin = real'(LOST_MARGIN_CYCLES) * core_period_ns;
+    for (int c = 0; c < 2; c++) begin
+      realtime keep_from [$];
+      realtime keep_to [$];
+      bit keep_carried [$];
+      slot_lost[c] = 1'b0;
+      slot_lost_unsure[c] = 1'b0;
+      foreach (lost_from[c][e]) begin
+        if (lost_to[c][e] < lo - margin) begin
+          if (lost_carried[c][e])
+            slot_lost_unsure[c] = 1'b1;
+          else
+            slot_lost[c] = 1'b1;
+        end else if (lost_from[c][e] <= hi + margin) begin
+          slot_lost_unsure[c] = 1'b1;
+          keep_from.push_back(lost_from[c][e]);
+          keep_to.push_back(lost_to[c][e]);
+          keep_carried.push_back(1'b1);
+        end else begin
+          keep_from.push_back(lost_from[c][e]);
+          keep_to.push_back(lost_to[c][e]);
+          keep_carried.push_back(lost_carried[c][e]);
+        end
+      end
+      if (lost_writes_open != 0 && lost_write_start <= hi + margin)
+        slot_lost_unsure[c] = 1'b1;
+      if (slot_lost[c])
+        slot_lost_unsure[c] = 1'b0;
+      lost_from[c] = keep_from;
+      lost_to[c] = keep_to;
+      lost_carried[c] = keep_carried;
+    end
+    slot_start_lo = lo;
+  endfunction
+
+  // A carrier 1 header that follows carrier 0's of the same slot number belongs to the same slot.
+  function automatic void take_lost(bit carrier, logic [2:0] slot);
+    if (carrier == 1'b0 || last_header_carrier != 1'b0 || last_header_slot != slot)
+      take_slot($realtime);
+    packet_lost = slot_lost[carrier];
+    packet_lost_unsure = slot_lost_unsure[carrier];
+    last_header_time = $realtime;
+    last_header_carrier = carrier;
+    last_header_slot = slot;
   endfunction
 
   // Every lane reset of this bench meets an aligned lane or a disabled sequencer, so it counts as a loss
@@ -396,6 +510,10 @@ module beam_searcher_tb;
       lost_enabled = 1'b0;
     if (!level && which <= 2)
       lose_both();
+    if (which == 0) begin
+      lost_run_floor = $realtime;
+      last_header_carrier = 1'b1;
+    end
   endtask
 
   task automatic reset_pulse(int which, real length_ns);
@@ -474,21 +592,30 @@ module beam_searcher_tb;
   endtask
 
   // A CONTROL write that leaves or finds the sequencer disabled sets both lost flags, also when it holds a
-  // clear. The flags count as unsure until the write is acknowledged.
+  // clear, at some time between its request and its acknowledge. Completions that come before a write
+  // enables the sequencer are dropped, so no slot runs on them.
   task automatic write_register(logic [7:0] address, logic [31:0] data);
     bit disabled;
+    realtime start;
     disabled = address == REG_CONTROL && !(lost_enabled && data[0]);
-    if (disabled)
+    start = $realtime;
+    if (disabled) begin
       lost_writes_open++;
+      lost_write_start = start;
+    end
     ctrl_transfer(1'b1, address, data);
     if (xfer_outcome == XFER_ABANDONED)
       fail($sformatf("write of register %02h abandoned", address));
     if (disabled) begin
-      lose_both();
+      lose_span(0, start, $realtime);
+      lose_span(1, start, $realtime);
       lost_writes_open--;
     end
-    if (address == REG_CONTROL && xfer_outcome == XFER_DONE)
+    if (address == REG_CONTROL && xfer_outcome == XFER_DONE) begin
+      if (!lost_enabled && data[0])
+        lost_run_floor = start;
       lost_enabled = data[0];
+    end
   endtask
 
   task automatic read_register(logic [7:0] address, output logic [31:0] data);
@@ -638,7 +765,7 @@ module beam_searcher_tb;
         fail("result stream word changed or withdrawn while result_tready was 0");
       if (result_tvalid && word_count == 0 && !held) begin
         word_start = $realtime;
-        take_lost(result_tdata[20]);
+        take_lost(result_tdata[20], result_tdata[18:16]);
       end
       if (result_tvalid && ready) begin
         if (word_count < PACKET_WORDS)
@@ -1630,10 +1757,12 @@ module beam_searcher_tb;
     wait_packets(first + 4, 300.0, "pending slot 1");
     check_header(first, header_word(1'b1, 1'b1, 1'b0, 0, 16'hFFFF), "carrier 0 of slot 0, written over by slot 1");
     check_header(first + 1, header_word(1'b0, 1'b1, 1'b1, 0, 16'hFFFF), "carrier 1 of slot 0, read after slot 1");
-    check_header(first + 2, header_word(1'b0, 1'b1, 1'b0, 1, MAP_DETERMINISM[15:0]),
-                 "carrier 0 of the pending slot 1, queued while disabled");
-    check_header(first + 3, header_word(1'b0, 1'b1, 1'b1, 1, MAP_DETERMINISM[15:0]),
-                 "carrier 1 of the pending slot 1, queued while disabled");
+    // Slot 1 started, and took the flags, before the sequencer was disabled; that event is for the slots
+    // after it.
+    check_header(first + 2, header_word(1'b0, 1'b0, 1'b0, 1, MAP_DETERMINISM[15:0]),
+                 "carrier 0 of the pending slot 1, started before the sequencer was disabled");
+    check_header(first + 3, header_word(1'b0, 1'b0, 1'b1, 1, MAP_DETERMINISM[15:0]),
+                 "carrier 1 of the pending slot 1, started before the sequencer was disabled");
     wait_idle("after the pending slot");
     if (packet_count != first + 4)
       fail($sformatf("%0d packets for slot 0 and the pending slot 1, expected 4", packet_count - first));
@@ -1827,14 +1956,14 @@ module beam_searcher_tb;
     finish_run();
   endtask
 
-  // Lost flag in the queue cycle
+  // Lost flag across the queue cycle
   //
-  // A lane reset makes its lane lose alignment, which sets both flags in one core cycle. If that cycle
-  // comes before the cycle in which carrier 1's packet is queued, the packet takes the flag. Otherwise the
-  // flag stays set for carrier 1's next packet. Exactly one of the two must read 1, whichever cycle the
-  // reset reaches the core in. We see neither cycle, but carrier 1 is queued a fixed number of core cycles
-  // after carrier 0, so we time the reset from carrier 0's header and move it by one core cycle per trial,
-  // from before carrier 1's queue cycle to after it.
+  // A lane reset makes its lane lose alignment, which sets both flags in one core cycle. A slot takes the
+  // flags as it starts, so a reset while the slot runs belongs to the packets of the next slot that runs,
+  // whether it comes before or after the cycle in which carrier 1's packet is queued. Release 1.1 put a
+  // reset before that cycle into carrier 1's own packet. We see neither cycle, but carrier 1 is queued a
+  // fixed number of core cycles after carrier 0, so we time the reset from carrier 0's header and move it by
+  // one core cycle per trial, from before carrier 1's queue cycle to after it.
   localparam int QUEUE_TRIALS = 5;
   localparam int QUEUE_LEAD_FIRST = 8;
   localparam int QUEUE_QUIET_CYCLES = 14;
@@ -1925,19 +2054,19 @@ module beam_searcher_tb;
       end
       taken = packet_header[first + 1][22];
       next = packet_header[first + 3][22];
-      if (taken && next)
-        fail($sformatf("%s: carrier 1's packet and its next packet both have lost bit 1 for one loss of alignment",
+      if (taken)
+        fail($sformatf("%s: carrier 1's packet has lost bit 1, though its slot had started before the loss of alignment",
                        what));
-      else if (!taken && !next)
-        fail($sformatf("%s: neither carrier 1's packet nor its next packet has lost bit 1", what));
-      else
+      if (!next)
+        fail($sformatf("%s: carrier 1's next packet has lost bit 0 after a loss of alignment", what));
+      if (!taken && next)
         $display("%s: lost bit %0d, next packet %0d", what, taken, next);
-      taken_count += taken && !next;
+      taken_count += taken;
       next_count += !taken && next;
     end
-    if (taken_count == 0 || next_count == 0)
-      fail($sformatf("resets before carrier 1's queue cycle %0d, after it %0d: the trials do not straddle it",
-                     taken_count, next_count));
+    if (next_count != QUEUE_TRIALS)
+      fail($sformatf("%0d of %0d trials put the loss of alignment into carrier 1's next packet alone (%0d into its own)",
+                     next_count, QUEUE_TRIALS, taken_count));
   endtask
 
   // Run selection and watchdog

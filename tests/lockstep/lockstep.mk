@@ -81,7 +81,6 @@ lockstep: lockstep-build
 # A copy of the RTL whose loss flags sit behind a gate opened by the streamer's busy state must fail on a
 # register mismatch. One run is enough, since the flags load while the streamer is idle after every reset.
 # A copy in which the flags have another name must fail for want of a counterpart.
-# The errors run must fail once one of its listed bench misses is left off the list.
 LOCKSTEP_FAILS_RUNS := test=shadow
 
 lockstep-fails:
@@ -114,11 +113,3 @@ lockstep-fails:
 	  || { echo "lockstep-fails: lockstep failed, but not on the busy-gated loss flags"; exit 1; }
 	@grep -m3 '^LOCKSTEP MISMATCH' $(LOCKSTEP_BUILD)/fails/build/runs/*/run.log
 	@echo "lockstep-fails: lockstep failed on a register mismatch, as it must"
-	@grep -v "queue cycle" tests/lockstep/bench_misses.tsv > $(LOCKSTEP_BUILD)/fails/misses_cut.tsv
-	@if LOCKSTEP_MISSES=$(abspath $(LOCKSTEP_BUILD)/fails/misses_cut.tsv) bash tests/lockstep/run.sh \
-	    $(LOCKSTEP_BUILD)/top/beam_searcher_tb $(LOCKSTEP_BUILD)/fails test=errors $(LOCKSTEP_TIMEOUT) \
-	    $(BENCH_INIT) +period_ns=$(BENCH_PERIOD_NS) > $(LOCKSTEP_BUILD)/fails/misses.txt; then \
-	  cat $(LOCKSTEP_BUILD)/fails/misses.txt; echo "lockstep-fails: the errors run passed with a bench miss left off the list"; exit 1; \
-	fi
-	@cat $(LOCKSTEP_BUILD)/fails/misses.txt
-	@echo "lockstep-fails: the errors run failed with a bench miss left off the list, as it must"

@@ -50,26 +50,8 @@ else
   reason=""
 fi
 
-# A run whose bench fails only on the checks listed for it in bench_misses.tsv (the locked bench's checks
-# of release 1.1's loss flag rule) is judged on its register comparison, and its misses are printed.
-missed=""
-misses=${LOCKSTEP_MISSES:-$root/tests/lockstep/bench_misses.tsv}
-if [ -n "$reason" ] && [ -n "$summary" ] && [ -z "$first" ] && grep -q '^LOCKSTEP PASS$' "$log" \
-   && [ "$status" -ne 124 ] && ! grep -q '%Error' "$log" && grep -qx 'BENCH FAIL' "$log"; then
-  patterns=$(awk -F'\t' -v run="$run" '$1 == run { print $2 }' "$misses")
-  errors=$(grep '^ERROR' "$log" || true)
-  if [ -n "$patterns" ] && [ -n "$errors" ]; then
-    unlisted=$(echo "$errors" | grep -v -E -f <(echo "$patterns") || true)
-    if [ -z "$unlisted" ]; then
-      missed="$(echo "$errors" | wc -l) listed bench misses"
-      reason=""
-    fi
-  fi
-fi
-
 if [ -z "$reason" ]; then
-  printf '%-26s PASS %6s s  %s, %s bit comparisons%s\n' "$run" "$seconds" "$registers" "$compared" \
-    "${missed:+; $missed}"
+  printf '%-26s PASS %6s s  %s, %s bit comparisons\n' "$run" "$seconds" "$registers" "$compared"
 else
   printf '%-26s FAIL %6s s  %s\n' "$run" "$seconds" "$reason"
   exit 1

@@ -83,3 +83,62 @@ proc clock_buffers_to_sinks { } {
     detailed_placement
   }
 }
+
+# The root buffer of each gated subtree beside its clock gate. A clock gate (sg13g2_slgcp_1) is a weak
+# driver, and the tree builder places the root of the subtree behind it where the subtree's branch points
+# fall, not where the gate stands; legalization can then move the gate as well. On run signoff-1.4 the gate
+# of u_lane1's sample writes stood 167 um from its root buffer: the gate drove 0.105 pF at 0.664 ns of slew
+# (0.541 ns of delay), and its 26 registers were the latest of the core clock (2.820 ns at the slow corner
+# on the extraction of the routed base), so gate balancing delayed every other gate to meet them and the
+# core insertion came out at 2.808 ns against 2.7. A root buffer farther than clock_root_reach_um from its
+# gate moves beside it, so that the gate drives a short net and the strong root buffer drives the long
+# one.
+
+set ::clock_root_reach_um 20.0
+
+proc clock_gate_roots_to_gates { } {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set reach [expr { $::clock_root_reach_um * $units }]
+  set moved 0
+  set gates 0
+  foreach gate [$block getInsts] {
+    if { ![string match sg13g2_slgcp_* [[$gate getMaster] getName]] } {
+      continue
+    }
+    incr gates
+    set net [[$gate findITerm GCLK] getNet]
+    if { $net eq "NULL" } {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm getInst] ne $gate } {
+        lappend loads [$iterm getInst]
+      }
+    }
+    # A gate that drives its registers directly has no root buffer to move
+    if { [llength $loads] != 1 || ![string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]] } {
+      continue
+    }
+    set root [lindex $loads 0]
+    lassign [$gate getLocation] gate_x gate_y
+    lassign [$root getLocation] root_x root_y
+    set distance [expr { abs($gate_x - $root_x) + abs($gate_y - $root_y) }]
+    if { $distance <= $reach } {
+      continue
+    }
+    # Right of the gate, in its row; detailed placement legalizes it
+    set x [expr { $gate_x + [[$gate getMaster] getWidth] }]
+    $root setLocation $x $gate_y
+    $root setPlacementStatus PLACED
+    incr moved
+    utl::info FLW 9422 [format "%s: root buffer %s moved %.1f um to its gate (%.1f, %.1f)." \
+      [$gate getName] [$root getName] [expr { double($distance) / $units }] \
+      [expr { double($x) / $units }] [expr { double($gate_y) / $units }]]
+  }
+  utl::info FLW 9423 "$moved of $gates gated subtree roots moved beside their clock gates."
+  if { $moved > 0 } {
+    detailed_placement
+  }
+}

@@ -26,6 +26,14 @@ foreach corner {slow fast} {
   log_cmd read_spef -corner $corner $spef
 }
 
+# Untouched nets keep the extraction, and the resizer estimates each net that a repair changes or adds
+# from its placed pins, so that new buffers and resized drivers are chosen for the wire to their loads.
+# Without a parasitics source the resizer timed changed nets without wires (EST-0027): ECO round 2 of run
+# signoff-1.4 then put sg13g2_buf_1 cells on nets of 150 to 170 fF, which missed setup and three SRAM pin
+# slew limits at sign-off. What the estimate misses (the router's detours) the next round judges on the
+# sign-off command's extraction of this round's layout (flow/eco_rounds.py).
+est::set_parasitics_src placement
+
 proc eco_report { stage } {
   puts "ECO $stage:"
   report_worst_slack -max -digits 3

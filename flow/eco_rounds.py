@@ -26,7 +26,7 @@ def timing_items(report_path):
     with open(report_path) as handle:
         report = json.load(handle)
     checks = report["checks"]
-    for name in ("parasitics", "slack"):
+    for name in ("parasitics", "slack", "electrical", "clocks"):
         if name not in checks or checks[name]["status"] in ("not run", "error"):
             sys.exit(f"eco rounds: the {name} check did not run ({report_path})")
     return checks
@@ -55,10 +55,13 @@ def summary(checks):
                      int(count.group(1)) if count else 0))
         if item["status"] != "pass":
             misses += 1
+    # Slew, capacitance and fanout limits and the clock checks count as misses as timing does: a round
+    # that leaves one asks for another round, which repairs it on this round's extraction
     for name in ("electrical", "clocks"):
-        for item in checks.get(name, {}).get("items", []):
-            if item["status"] != "pass":
+        for item in checks[name].get("items", []):
+            if item["status"] != "pass" and not item["name"].startswith("pending/"):
                 rows.append((item["name"], "", "", None, None, None))
+                misses += 1
     return rows, misses
 
 
@@ -109,7 +112,7 @@ def main():
         worst_setup = min(row[3] for row in rows if row[0] == "setup")
         worst_hold = min(row[3] for row in rows if row[0] == "hold")
         print(f"eco round {round_number}: worst setup {worst_setup:.3f} ns, worst hold {worst_hold:.3f} ns, "
-              f"{misses} slack items missed", flush=True)
+              f"{misses} slack, electrical or clock items missed", flush=True)
         if misses == 0:
             return 0
 
@@ -121,7 +124,9 @@ def main():
         start = os.path.join(kept, "6_final")
         spef = os.path.join(out, "parasitics")
 
-    print(f"eco rounds: slack still missed after {args.rounds} rounds", flush=True)
+    # The last round's layout goes to sign-off as it is; its misses were read on its own extraction
+    print(f"eco rounds: {misses} items still missed after {args.rounds} rounds; sign-off judges this layout",
+          flush=True)
     return 0
 
 

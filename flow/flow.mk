@@ -114,11 +114,13 @@ utilization-fails:
 	echo "the utilization check failed against a 70% target, as it must"
 
 # ECO on the routed base, in rounds: each repairs against the parasitics that the sign-off command extracted
-# from the previous layout (flow/eco.tcl), routes what it changed, and is extracted and timed again, until
-# no slack is negative or ECO_ROUNDS have run. Each round's worst slacks go to ECO_RECORD.
+# from the previous layout (flow/eco.tcl), routes what it changed, and is extracted and checked again
+# (slack, electrical limits, clocks), until a round's layout misses nothing there or ECO_ROUNDS have run,
+# so that every cell a round adds or resizes is checked on extraction before sign-off. Each round's worst
+# slacks and missed items go to ECO_RECORD.
 ECO_RESULTS = $(FLOW_WORK_HOME)/results/ihp-sg13g2/beam_searcher/eco
 ECO_SPEF_DIR = build/signoff/eco_parasitics/parasitics
-ECO_ROUNDS ?= 2
+ECO_ROUNDS ?= 4
 ECO_RECORD ?= $(FLOW_WORK_HOME)/eco_rounds.tsv
 
 eco-parasitics: gds

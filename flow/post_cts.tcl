@@ -2,6 +2,9 @@
 source [file join [file dirname [info script]] clock_buffers.tcl]
 clock_buffers_to_sinks
 
+# Each gated subtree's root buffer beside its clock gate (clock_buffers.tcl)
+clock_gate_roots_to_gates
+
 # Branch buffers sized for their load (clock_sizing.tcl)
 source [file join [file dirname [info script]] clock_sizing.tcl]
 clock_size_tree

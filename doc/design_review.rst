@@ -141,7 +141,7 @@ here are those of the ECO's patched copy, which is the locked bench of tb/ since
      - A lane losing alignment, a slot mismatch, a clear or a stopped sequencer leaves a gap of a subframe with the lost bit at 0 and the slot numbers in order
      - high
      - Both flags are set by a slot mismatch, either lane losing alignment, the clear sweep and CONTROL.enable at 0
-     - bench ``lane_stop`` (lane 1 alone and then lane 0 alone stopped, the next packets against the model), ``errors`` (the packets after a slot mismatch, and a lane reset in five trials one core cycle apart across carrier 1's queue cycle, in which exactly one of carrier 1's packet and its next packet must read 1; an RTL probe that lets an event of the queue cycle into the packet fails it, run record queue-cycle) and ``clear`` (the first packets after an accepted clear, against the model). A clear is accepted only while the sequencer is disabled, so the clear sweep's own term cannot be told apart from the enable term at the ports. Since release 1.4 a slot takes the flags as it starts (M7), and the ``errors`` run fails on its queue cycle sweep and on the two packets queued while disabled, which check 1.1's rule
+     - bench ``lane_stop`` (lane 1 alone and then lane 0 alone stopped, the next packets against the model), ``errors`` (the packets after a slot mismatch; a lane reset in five trials one core cycle apart, 8 to 4 cycles before carrier 1's header, each of which must leave carrier 1's packet at lost = 0 and set its next packet, since the slot had started before the reset (M7); and the slot that started before the sequencer was disabled, whose two packets read lost = 0) and ``clear`` (the first packets after an accepted clear, against the model). On 1.3's RTL the errors run fails on the two packets and on the sweep. A clear is accepted only while the sequencer is disabled, so the clear sweep's own term cannot be told apart from the enable term at the ports
    * - E3
      - The closure ECO's round script starts from the base layout and writes into 1.0's results, and its repair splits clock nets, upsizes clock drivers and places with nothing locked
      - medium
@@ -255,4 +255,4 @@ Two faults were found in release 1.3's RTL after its layout, and both are mended
      - A loss event while a slot runs goes into that slot's packets, which follow on, and the next slot that runs reads lost = 0 although it does not follow on
      - low
      - The slot takes both loss flags as it starts, and its packets carry them
-     - bench ``outage_loss``, and ``word_gap`` with its expected lost bits under the new rule. The locked bench's ``errors`` run checks 1.1's rule (a lane reset across carrier 1's queue cycle, and a slot whose packets are queued after the sequencer is disabled) and fails under the new one; it stands in signoff/pending
+     - bench ``outage_loss``, ``word_gap`` with its expected lost bits under the new rule, and ``errors``, whose lane reset sweep across carrier 1's queue cycle and whose slot started before the sequencer was disabled check the new rule (E2)

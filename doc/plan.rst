@@ -511,10 +511,11 @@ the second, and each fails on 1.3's RTL. ``lane_stop`` keeps its scenario, and a
 bits of ``word_gap`` change, since its gap begins while slot 0 runs. make lockstep compares the RTL with
 1.1's RTL carrying the same mends in its ungated form.
 
-The bench is locked at release 1.1, and its errors run checks 1.1's rule, under which a packet takes its
-carrier's flag in its own queue cycle. It wants lost = 1 on the two packets of a slot that are queued after
-CONTROL.enable was cleared while the slot ran, and it wants some of five lane resets placed 8 to 4 cycles
-before carrier 1's header to go into carrier 1's packet. Under the new rule both go into later packets, so
-the run fails on exactly those checks and stands in signoff/pending. Coverage and mutants need every run
-to pass, so sign-off does not measure them for this release. make lockstep judges the errors run on its
-registers and accepts only those bench misses (tests/lockstep/bench_misses.tsv).
+The locked bench checks the loss flag rule of release 1.4. Its reference for the runs without a case file
+takes both carriers' flags at the slot start, which it places from the later lane's midamble end or from
+the last header of the slot before where the slot waited; an event within a few cycles of that point may
+go either way. In its errors run the two packets of the slot that started before CONTROL.enable was
+cleared read lost = 0, and each of five lane resets placed 8 to 4 cycles before carrier 1's header goes
+into carrier 1's next packet and not into its own. That run fails on 1.3's RTL on those packets and on
+the sweep. make lockstep judges every run, the errors run among them, on both its registers and the
+bench's verdict.

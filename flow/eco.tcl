@@ -75,6 +75,10 @@ source [file join [file dirname [info script]] lane_match.tcl]
 lane_match
 
 # Gated clock subtrees that arrive early get buffers in front of their clock gates (gate_balance.tcl)
+# A gate's subtree may end up to 0.1 ns past the latest core register, so that a subtree with a wide spread
+# of its own is still brought within the skew window. The insertion can rise by that much: the latest core
+# register stood at 2.526 ns on run signoff-1.4b's routed base, against the 2.7 ns budget
+set ::gate_overshoot_ns 0.10
 source [file join [file dirname [info script]] gate_balance.tcl]
 gate_balance
 

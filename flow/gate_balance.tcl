@@ -10,6 +10,15 @@
 
 set ::gate_skew_ns 0.45
 set ::gate_buffer_cell sg13g2_buf_8
+
+# How far a gate's latest register may end up past the latest core register. A subtree whose own spread is
+# near gate_skew_ns cannot be brought within it without that: on run signoff-1.4b's ECO round 1, u_lms slice
+# 1's 582 registers ran from 1.969 to 2.377 ns against a latest core register at 2.526 ns, one buffer would
+# have taken its last register 1 ps past that, so it got none, and the own clock tables then measured a
+# core skew of 0.631 ns against 0.6. The tree stage keeps 0; the ECO sets it (eco.tcl).
+if { ![info exists ::gate_overshoot_ns] } {
+  set ::gate_overshoot_ns 0.0
+}
 set ::gate_register_root clkbuf_0_core_clk_regs
 
 # Latest rising clock arrival at a pin at the slow corner, in ns ("" when the pin has none)
@@ -115,11 +124,12 @@ proc gate_balance { } {
     }
     lassign $range first last
     set before $range
-    # A buffer is added only where the latest register stays before the latest core register, with the
-    # delay of the previous buffer (at first an allowance of 0.15 ns) as the estimate of the next
+    # A buffer is added only where the latest register stays before the latest core register (plus
+    # gate_overshoot_ns), with the delay of the previous buffer (at first an allowance of 0.15 ns) as the
+    # estimate of the next
     set step 0.15
     for {set round 0} {$round < 8} {incr round} {
-      if { $first >= $latest - $::gate_skew_ns || $last + $step > $latest } {
+      if { $first >= $latest - $::gate_skew_ns || $last + $step > $latest + $::gate_overshoot_ns } {
         break
       }
       set net [get_nets -of_objects $clk]

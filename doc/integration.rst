@@ -256,22 +256,19 @@ change:
 Sign-off status
 ---------------
 
-The layout of release 1.4 comes from commit d8f2391 (run signoff-1.4, ``make signoff`` from a clean
-checkout in one piece). Its sign-off ended SIGNOFF FAIL, and the block is not signed off. One setup path misses
-by 0.096 ns at the slow corner, and three data inputs of the SRAM u_sample_buffer/u_sample0 are over their
-slew limit at the slow and typical corners (1.005 ns against 0.5952 ns slow). Both come from two weak
-buffers of the second ECO round (run record signoff-1.4, signoff/pending). The chip must not take this
-layout as timed until they are mended. The locked bench's errors run fails on its checks of 1.1's loss flag
-rule, which release 1.4 replaces, and that leaves sign-off's coverage and mutant counts unmeasured.
-
-The core clock's insertion is 2.808 ns at the slow corner (1.297 ns fast), over the plan's 2.7 ns, and its
-skew 0.535 ns (0.322 ns fast). These come from the own clock tables, which stopped in the run on antenna
-diodes at core_clk's port and were run again on its layout once mended. The result stream and control port
-budgets count from the mean arrival of the core and control clocks at their registers, so the chip times
-those ports with this insertion. The hand-off views were written and read back by the run, and the LEF's
-204 pins equal 1.1's (make lef-pins). The outline, pins and macro places are 1.0's. Release 1.2's views (commit 62bc737, run
-signoff-1.2), 1.1's (commit c6d6a07, run signoff-1.1-clean) and 1.0's (commit 4f5c576, run signoff-1.0)
-stay with those releases, and release 1.3 has none.
+The layout of release 1.4 comes from commit a8b2b50 (run signoff-1.4b, ``make signoff`` from a clean
+checkout in one piece). Its sign-off command ended SIGNOFF PASS, but the block is not signed off: the own
+clock tables measure the core clock's skew at 0.631 ns at the slow corner (0.283 ns fast), over the plan's
+0.6 ns, while its insertion is 2.516 ns (1.125 ns fast) within 2.7. The earliest core registers are those
+of one LMS slice (run record signoff-1.4, signoff/pending). Setup is +0.290 ns and hold +0.010 ns at
+their worst corners, every slew, capacitance and fanout limit is met, and the lane windows leave 3.498 ns
+of setup and 0.424 ns of hold margin at the pins. The result stream and control port budgets count from
+the mean arrival of the core and control clocks at their registers, so the chip times those ports with
+this tree. The hand-off views were written and read back by the run, and the LEF's 204 pins equal 1.1's
+(make lef-pins). The outline, pins and macro places are 1.0's. The first layout of 1.4 (commit d8f2391,
+run signoff-1.4) missed setup and three SRAM pin slews and is replaced by this one. Release 1.2's views
+(commit 62bc737, run signoff-1.2), 1.1's (commit c6d6a07, run signoff-1.1-clean) and 1.0's (commit
+4f5c576, run signoff-1.0) stay with those releases, and release 1.3 has none.
 
 What the block's sign-off leaves to the chip:
 

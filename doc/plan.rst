@@ -519,3 +519,13 @@ cleared read lost = 0, and each of five lane resets placed 8 to 4 cycles before 
 into carrier 1's next packet and not into its own. That run fails on 1.3's RTL on those packets and on
 the sweep. make lockstep judges every run, the errors run among them, on both its registers and the
 bench's verdict.
+
+Two flow changes came with the second layout of 1.4. After the tree, each gated subtree's root buffer goes
+beside its clock gate, since a clock gate is a weak driver and the tree builder placed some roots up to
+170 um away (u_lane1's sample writes, whose registers were then the latest of the core clock). And each
+ECO round repairs with changed and new nets estimated from their placed pins, on top of the extraction of
+the rest, and goes on while the sign-off command's extraction of its layout shows a slack, electrical or
+clock miss. On that layout (run signoff-1.4b) the sign-off command passes, with setup +0.290 ns and core
+insertion 2.516 ns, but the core skew is 0.631 ns against 0.6: one LMS slice's gated subtree stayed early
+(run record signoff-1.4). The ECO's gate balancing may since take a subtree 0.1 ns past the latest core
+register, which no release run has used yet.

@@ -33,6 +33,7 @@ signoff-1.1-clean        c6d6a07  sign-off (8)  +0.181       0.0           +0.05
 signoff-1.2              62bc737  sign-off (9)  +0.108       0.0           +0.048     0         0            1.189 (routed)
 signoff-1.3              8b46785  sign-off (10) +0.053       0.0           +0.008     0         0            1.186 (routed)
 signoff-1.4              d8f2391  sign-off (11) -0.096       -0.096        +0.016     0         0            1.186 (routed)
+signoff-1.4b             a8b2b50  sign-off (12) +0.290       0.0           +0.010     0         0            1.180 (routed)
 ======================== ======== ============= ============ ============= ========== ========= ============ ===========================
 
 (1) With the parasitics that sign-off extracted from the routed layout, read by the ECO stage before it
@@ -63,6 +64,8 @@ make -o eco signoff at faffb3f on the same layout after two stops of the sign-of
 faults (see the record).
 (11) Release 1.4: make signoff from a clean checkout of d8f2391 in one piece; SIGNOFF FAIL on one setup
 path and three SRAM pin slews from the second ECO round, the errors run open (see the record).
+(12) Release 1.4 laid out again: make signoff from a clean checkout of a8b2b50 in one piece; SIGNOFF PASS,
+but the own clock tables measure the core skew at 0.631 ns against 0.6 (see the record).
 
 Records:
 
@@ -108,6 +111,7 @@ Records:
   (streamer-placement/).
 - signoff-1.3.rst: the release run of 1.3 (the RTL mends laid out again), the two stops of its sign-off
   command, its sign-off and the own checks on its layout, with the layout picture (layout-1.3.png).
-- signoff-1.4.rst: the release run of 1.4 (completion lifetime and loss flag timing mended, laid out
-  again) in one piece, its sign-off, the cause of its two misses, its own checks and the clock tables mended
-  after it, with the layout picture (layout-1.4.png); runs/signoff.csv holds its recorded figures.
+- signoff-1.4.rst: the release runs of 1.4 (completion lifetime and loss flag timing mended, laid out
+  again): signoff-1.4b with the flow mends, its sign-off, own checks, skew miss and release bars, with the
+  layout picture (layout-1.4b.png), whose recorded figures runs/signoff.csv holds; and the first run
+  signoff-1.4, the cause of its misses and its own checks (layout-1.4.png).
